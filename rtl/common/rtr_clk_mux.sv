@@ -1,0 +1,27 @@
+// Scan clock multiplexer
+
+module rtr_clk_mux (
+    input  logic clk_func,
+    input  logic clk_scan,
+    input  logic scan_mode,
+    output logic clk_out
+);
+
+  logic func_select;
+
+  // The library has no 2:1 multiplexer cell, so both clocks pass one AND-OR
+  // stage and see the same delay. The select is static in every mode.
+  INVx2_ASAP7_75t_R u_select_inv (
+      .A(scan_mode),
+      .Y(func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_mux (
+      .A1(clk_func),
+      .A2(func_select),
+      .B1(clk_scan),
+      .B2(scan_mode),
+      .Y (clk_out)
+  );
+
+endmodule

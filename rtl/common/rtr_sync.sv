@@ -1,0 +1,28 @@
+// Two-stage synchronizer
+
+module rtr_sync #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_n;
+
+  // Chain two inverting flops per bit, so the output keeps the polarity of d
+  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
+    DFFHQNx1_ASAP7_75t_R u_first (
+        .CLK(clk),
+        .D  (d[i]),
+        .QN (first_n[i])
+    );
+
+    DFFHQNx1_ASAP7_75t_R u_second (
+        .CLK(clk),
+        .D  (first_n[i]),
+        .QN (q[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,13 @@
+// Flip-flop model with inverted output
+
+module DFFHQNx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic D,
+    output logic QN
+);
+
+  always_ff @(posedge CLK) begin
+    QN <= ~D;
+  end
+
+endmodule
