@@ -24,6 +24,7 @@ module rtr_async_fifo #(
     output logic             rd_ready
 );
 
+  // Reset both sides as a unit
   // Either raw reset clears both sides at once. A side then clears its own
   // pointers on its own clock edges and stays idle until the far side reports
   // release through a synchronizer. If one clock is stopped during a reset
@@ -91,7 +92,7 @@ module rtr_async_fifo #(
   assign wr_ready = rd_released & wr_settled;
   assign rd_ready = wr_released & rd_settled;
 
-  // Pointers
+  // Synchronize the pointers
   logic [AW:0] wr_bin;
   logic [AW:0] wr_gray;
   logic [AW:0] rd_bin;
@@ -127,11 +128,17 @@ module rtr_async_fifo #(
   end
 
   // Count entries the read side has released
+  // The count and the number drained are registered together, so wr_count
+  // already includes the entries reported in the same cycle's wr_drained.
+  logic [AW:0] drained;
+
   always_ff @(posedge wr_clk) begin
     if (!wr_ready) begin
       rd_bin_counted <= '0;
+      drained <= '0;
     end else begin
       rd_bin_counted <= rd_bin_seen;
+      drained <= rd_bin_seen - rd_bin_counted;
     end
   end
 
@@ -140,7 +147,7 @@ module rtr_async_fifo #(
   assign occupancy = wr_bin - rd_bin_counted;
   assign wr_count = occupancy;
   assign wr_full = !wr_ready || occupancy[AW];
-  assign wr_drained = wr_ready ? rd_bin_seen - rd_bin_counted : '0;
+  assign wr_drained = drained;
 
   // Advance the write pointer
   logic write_fire;

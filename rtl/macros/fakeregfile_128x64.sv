@@ -21,7 +21,7 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read the old word on a shared edge
+  // Return the old word when a write hits the same edge
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= memory[raddr_in];
