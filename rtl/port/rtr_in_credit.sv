@@ -1,0 +1,156 @@
+// Credit message queue
+
+module rtr_in_credit
+  import rtr_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            want,
+  input  logic                            answer_start,
+  input  logic [NUM_VCS-1:0][COUNT_W-1:0] used,
+  input  logic [NUM_VCS-1:0][COUNT_W-1:0] credit_inc,
+
+  input  logic                            cq_ready,
+  output logic                            cq_valid,
+  output logic [1:0]                      cq_kind,
+  output logic [VCW-1:0]                  cq_vc,
+  output logic [COUNT_W-1:0]              cq_count
+);
+
+  localparam logic [1:0] KIND_RETURN = 2'd0;
+  localparam logic [1:0] KIND_ANSWER = 2'd1;
+  localparam logic [1:0] KIND_WANT   = 2'd2;
+  localparam int         TIMER_W     = $clog2(WANT_INTERVAL);
+
+  function automatic logic [VCW-1:0] lowest_index(input logic [NUM_VCS-1:0] bits);
+    logic [VCW-1:0] index;
+    index = '0;
+    for (int k = NUM_VCS - 1; k >= 0; k--) begin
+      if (bits[k]) begin
+        index = VCW'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [NUM_VCS-1:0][COUNT_W-1:0] owed;
+  logic [NUM_VCS-1:0]              answer_pending;
+  logic                            want_pending;
+  logic [TIMER_W-1:0]              want_timer;
+  logic [VCW-1:0]                  turn;
+
+  logic                            slot_open;
+  logic                            answer_go;
+  logic                            want_go;
+  logic                            return_go;
+  logic [VCW-1:0]                  answer_vc;
+  logic [VCW-1:0]                  return_vc;
+  logic [NUM_VCS-1:0]              owing;
+  logic [NUM_VCS-1:0]              upper;
+
+  // Choose the next message
+  // Answers go first, because the upstream transmitter holds its link until it
+  // has all of them.
+  assign slot_open = !cq_valid || cq_ready;
+  assign answer_vc = lowest_index(answer_pending);
+  assign answer_go = slot_open && (|answer_pending);
+  assign want_go   = slot_open && !(|answer_pending) && want_pending;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VCS; v++) begin
+      owing[v] = (owed[v] != '0);
+      upper[v] = owing[v] && (VCW'(v) >= turn);
+    end
+  end
+
+  assign return_vc = (|upper) ? lowest_index(upper) : lowest_index(owing);
+  assign return_go = slot_open && !(|answer_pending) && !want_pending && (|owing);
+
+  // Count credits not yet sent
+  // An answer reports the free space itself, so it replaces the count and the
+  // credits still on their way into it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (answer_go && (answer_vc == VCW'(v))) begin
+          owed[v] <= '0;
+        end else if (return_go && (return_vc == VCW'(v))) begin
+          owed[v] <= credit_inc[v];
+        end else begin
+          owed[v] <= owed[v] + credit_inc[v];
+        end
+      end
+    end
+  end
+
+  // Queue one answer per VC after a resynchronization request
+  // A repeated request restarts the answers from VC 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_pending <= '0;
+    end else if (answer_start) begin
+      answer_pending <= '1;
+    end else if (want) begin
+      answer_pending <= '0;
+    end else if (answer_go) begin
+      answer_pending[answer_vc] <= 1'b0;
+    end
+  end
+
+  // Ask for a resynchronization every interval
+  always_ff @(posedge clk) begin
+    if (!rst_n || !want) begin
+      want_timer <= '0;
+    end else begin
+      want_timer <= want_timer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      want_pending <= 1'b0;
+    end else if (!want) begin
+      want_pending <= 1'b0;
+    end else if (want_timer == '0) begin
+      want_pending <= 1'b1;
+    end else if (want_go) begin
+      want_pending <= 1'b0;
+    end
+  end
+
+  // Register the message
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cq_valid <= 1'b0;
+      cq_kind <= KIND_RETURN;
+      cq_vc <= '0;
+      cq_count <= '0;
+      turn <= '0;
+    end else if (slot_open) begin
+      cq_valid <= answer_go || want_go || return_go;
+      if (answer_go) begin
+        cq_kind <= KIND_ANSWER;
+        cq_vc <= answer_vc;
+        cq_count <= COUNT_W'(VC_DEPTH) - used[answer_vc];
+      end else if (want_go) begin
+        cq_kind <= KIND_WANT;
+        cq_vc <= '0;
+        cq_count <= '0;
+      end else if (return_go) begin
+        cq_kind <= KIND_RETURN;
+        cq_vc <= return_vc;
+        cq_count <= owed[return_vc];
+        turn <= (return_vc == VCW'(NUM_VCS - 1)) ? '0 : return_vc + 1'b1;
+      end
+    end
+  end
+
+  // Check the credit counts
+  owed_within_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+    cq_valid |-> (cq_count <= COUNT_W'(VC_DEPTH)));
+  return_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    (cq_valid && (cq_kind == KIND_RETURN)) |-> (cq_count != '0));
+
+endmodule
