@@ -1,0 +1,118 @@
+# Router top, functional mode
+
+# Times in ps and loads in fF, as the ASAP7 libraries give them.
+set links {xp xn yp yn zp zn wp wn}
+
+# Core clock, entering at the southwest corner
+set core_period 888.9
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Receive clocks at +200 ppm, and transmit clocks, one pair for each link port
+set rx_period 999.8
+set tx_period 1000.0
+foreach link $links {
+    create_clock -name ${link}_rx_clk -period $rx_period [get_ports ${link}_rx_clk]
+    create_clock -name ${link}_tx_clk -period $tx_period [get_ports ${link}_tx_clk]
+    set_clock_uncertainty -setup 30 [get_clocks "${link}_rx_clk ${link}_tx_clk"]
+    set_clock_uncertainty -hold 8 [get_clocks "${link}_rx_clk ${link}_tx_clk"]
+}
+
+# Select the functional clock at every clock multiplexer.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Hold scan enable low at sign-off. The layout flow sets scan_en_free, so that
+# the scan inputs of the flip-flops are timed and repaired for hold as well.
+if {![info exists scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The NIC memories have a typical view only, so they take twice the derate.
+set memories [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Link ports, each on its own receive or transmit clock
+foreach link $links {
+    set rx_inputs [get_ports "${link}_rx_valid ${link}_rx_vc\[*\] ${link}_rx_tail ${link}_rx_ctrl
+        ${link}_rx_phit\[*\] ${link}_rx_crc\[*\] ${link}_rx_credit_valid ${link}_rx_credit_vc\[*\]
+        ${link}_rx_credit_init ${link}_rx_credit_count\[*\]"]
+    set_input_delay {*}[at_mean_arrival ${link}_rx_clk] -max 400 $rx_inputs
+    set_input_delay {*}[at_mean_arrival ${link}_rx_clk] -min 0 $rx_inputs
+
+    set tx_outputs [get_ports "${link}_tx_valid ${link}_tx_vc\[*\] ${link}_tx_tail ${link}_tx_ctrl
+        ${link}_tx_phit\[*\] ${link}_tx_crc\[*\] ${link}_tx_credit_valid ${link}_tx_credit_vc\[*\]
+        ${link}_tx_credit_init ${link}_tx_credit_count\[*\]"]
+    set_output_delay {*}[at_mean_arrival ${link}_tx_clk] -max 400 $tx_outputs
+    set_output_delay {*}[at_mean_arrival ${link}_tx_clk] -min 0 $tx_outputs
+}
+
+# NIC injection (core_clk)
+set inject_inputs [get_ports {nic_inj_valid nic_inj_class nic_inj_data[*] nic_inj_tail}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 450 $inject_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $inject_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports nic_inj_ready[*]]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports nic_inj_ready[*]]
+
+# NIC ejection (core_clk)
+set eject_outputs [get_ports {nic_ej_valid nic_ej_class nic_ej_data[*] nic_ej_tail nic_ej_error}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 450 $eject_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $eject_outputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports nic_ej_ready[*]]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports nic_ej_ready[*]]
+
+# Scan enable, timed on the core clock
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+
+# Scan chains on their own clocks: four for each partition in port order (two
+# core, one receive, one transmit), then the top's two core chains. In this
+# mode they carry no data, and the wires from the east partitions to the scan
+# pins on the west edge take most of the cycle, so 20% lies outside.
+set chain 0
+foreach link $links {
+    foreach {clock period} [list core_clk $core_period core_clk $core_period \
+            ${link}_rx_clk $rx_period ${link}_tx_clk $tx_period] {
+        set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period}] [get_ports scan_in[$chain]]
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in[$chain]]
+        set_output_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period}] [get_ports scan_out[$chain]]
+        set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out[$chain]]
+        incr chain
+    }
+}
+foreach chain {32 33} {
+    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.20 * $core_period}] [get_ports scan_in[$chain]]
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.20 * $core_period}] [get_ports scan_out[$chain]]
+    set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out[$chain]]
+}
+
+# The raw resets are asynchronous and reach only reset synchronizers. They have
+# no input delay, and keep a bound but no hold check. The bound keeps the
+# release within one core cycle, as at the partition.
+set resets [get_ports {core_rst_n *_rx_rst_n *_tx_rst_n}]
+set_max_delay 700 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# The synchronized core reset enters every partition, where it also clears the
+# link sides of the FIFOs through their reset synchronizers. That crossing
+# keeps the partition's bound, under one core cycle, and no hold check.
+foreach link $links {
+    foreach side {rx tx} {
+        set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ${link}_${side}_clk]
+        set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ${link}_${side}_clk]
+    }
+}

@@ -1,0 +1,33 @@
+Runs
+====
+
+Every run that decided something has a record in this folder, failed runs
+too. Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional
+mode, with OCV derates, uncertainty, scan and clock gates in. Before the
+clock tree, clocks are ideal and wires are estimated from placement, so
+hold figures are only indicative. Overflow is the global placer's final
+overflow until the design is routed.
+
+============ ========== =========== ========= ========== ========= ========= ===== ======================
+Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)
+============ ========== =========== ========= ========== ========= ========= ===== ======================
+`port-01`_   rtr_port   placement   -113.1    -3,965.3   -0.04     n/a       n/a   2,477 synthesized
+`port-02`_   rtr_port   placement   -24.1     -72.7      21.3      0.099     n/a   2,988 cells, 59.0%
+`port-03`_   rtr_port   placement   -18.5     -55.2      21.7      0.099     n/a   2,967 cells, 58.7%
+`sweep-01`_  both       synthesis   n/a       n/a        n/a       n/a       n/a   2,512 to 3,272 a
+                                                                                   partition, 3,234 top
+`top-01`_    pornic_rtr placement   -38.1     -4,253.8   21.2      0.100     n/a   4,459 cells
+`top-02`_    pornic_rtr placement   -139.6    -29,671.9  20.7      0.097     n/a   not kept
+`port-04`_   rtr_port   placement   0.0       0.0        22.1      0.099     n/a   2,954 cells, 60.2%
+`top-03`_    pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   4,527 cells
+`top-03`_    pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   4,510 cells
+============ ========== =========== ========= ========== ========= ========= ===== ======================
+
+.. _port-01: port-01.rst
+.. _port-02: port-02.rst
+.. _port-03: port-03.rst
+.. _sweep-01: sweep-01.rst
+.. _top-01: top-01.rst
+.. _top-02: top-02.rst
+.. _port-04: port-04.rst
+.. _top-03: top-03.rst
