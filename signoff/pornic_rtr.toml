@@ -31,3 +31,7 @@ name = ["scan_in", "scan_out"]
 modes = ["func"]
 input_ns = [0.0, 0.1777]
 output_ns = [0.0, 0.1777]
+
+# The hardened partition, placed eight times
+[[macro]]
+name = "rtr_port"
