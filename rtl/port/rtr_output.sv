@@ -109,12 +109,20 @@ module rtr_output
   logic tx_rd_en;
   logic send_request;
 
+  // Drop crossbar phits until the request is written
+  // They belong to packets that the hold cuts, and a data phit ahead of the
+  // request would reach a receiver that lost the packet's head. The top
+  // reloads its slot count when the hold falls.
+  logic xb_write;
+
+  assign xb_write = xb_valid && ((state == STATE_RUN) || (state == STATE_WAIT));
+
   // Build the entry as {ctrl, vc, tail, err, phit}
-  assign send_request = (state == STATE_SEND) && !xb_valid && !tx_wr_full;
-  assign tx_wr_en = xb_valid || send_request;
+  assign send_request = (state == STATE_SEND) && !xb_write && !tx_wr_full;
+  assign tx_wr_en = xb_write || send_request;
 
   always_comb begin
-    if (!xb_valid) begin
+    if (!xb_write) begin
       tx_wr_data = {1'b1, VCW'(0), 1'b0, 1'b0, CTRL_RESYNC_REQ, (PHIT_W - 4)'(0)};
     end else if (xb_kill) begin
       tx_wr_data = {1'b1, xb_vc, 1'b1, 1'b0, CTRL_KILL, (PHIT_W - 4)'(0)};
@@ -165,7 +173,7 @@ module rtr_output
 
   always_ff @(posedge clk) begin
     if (tx_write_fire) begin
-      from_crossbar[write_index] <= xb_valid;
+      from_crossbar[write_index] <= xb_write;
     end
   end
 
