@@ -291,7 +291,9 @@ module rtr_nic_eject
   end
 
   // Offer a class only while its sampled ready is set
-  assign nic_ej_valid = |nic_ok;
+  // The synchronized reset asserts without a clock edge, so it also masks the
+  // offer at once: the NIC sees no transfer while the core is in reset.
+  assign nic_ej_valid = (|nic_ok) && rst_n;
   assign nic_ej_class = nic_pick;
   assign nic_ej_data = ({64{nic_select[0]}} & head_data[0]) | ({64{nic_select[1]}} & head_data[1]);
   assign nic_ej_tail = |(nic_select & head_tail);

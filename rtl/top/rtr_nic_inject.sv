@@ -186,6 +186,11 @@ module rtr_nic_inject
   logic [3:0] desc_port_second [2];
   logic [1:0] avail_next [2];
 
+  // Mask the readies at once when the core enters reset
+  logic [1:0] ready_held;
+
+  assign nic_inj_ready = ready_held & {2{rst_n}};
+
   for (genvar c = 0; c < 2; c++) begin : g_class
     logic       phit_here;
     logic       finish_here;
@@ -228,12 +233,12 @@ module rtr_nic_inject
         wr_ptr[c] <= '0;
         start_ptr[c] <= '0;
         rd_ptr[c] <= '0;
-        nic_inj_ready[c] <= 1'b0;
+        ready_held[c] <= 1'b0;
       end else begin
         wr_ptr[c] <= wr_ptr_next;
         start_ptr[c] <= start_ptr_next;
         rd_ptr[c] <= rd_ptr_next;
-        nic_inj_ready[c] <= (used_count <= 8'd124);
+        ready_held[c] <= (used_count <= 8'd124);
       end
     end
 
