@@ -7,6 +7,7 @@ module rtr_in_credit
   input  logic                            rst_n,
   input  logic                            want,
   input  logic                            answer_start,
+  input  logic [NUM_VCS-1:0]              spent,
   input  logic [NUM_VCS-1:0][COUNT_W-1:0] used,
   input  logic [NUM_VCS-1:0][COUNT_W-1:0] credit_inc,
 
@@ -34,6 +35,7 @@ module rtr_in_credit
   endfunction
 
   logic [NUM_VCS-1:0][COUNT_W-1:0] owed;
+  logic [NUM_VCS-1:0][COUNT_W-1:0] upstream;
   logic [NUM_VCS-1:0]              answer_pending;
   logic                            want_pending;
   logic [TIMER_W-1:0]              want_timer;
@@ -67,16 +69,15 @@ module rtr_in_credit
   assign return_go = slot_open && !(|answer_pending) && !want_pending && (|owing);
 
   // Count credits not yet sent
-  // An answer reports the free space itself, so it replaces the count and the
-  // credits still on their way into it.
+  // An answer leaves them owed, and they follow as returns. The upstream may
+  // ignore an answer when it has already taken an earlier one, so an answer that
+  // carried them would lose them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owed <= '0;
     end else begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        if (answer_go && (answer_vc == VCW'(v))) begin
-          owed[v] <= '0;
-        end else if (return_go && (return_vc == VCW'(v))) begin
+        if (return_go && (return_vc == VCW'(v))) begin
           owed[v] <= credit_inc[v];
         end else begin
           owed[v] <= owed[v] + credit_inc[v];
@@ -120,6 +121,25 @@ module rtr_in_credit
     end
   end
 
+  // Track the upstream's credits
+  // This is the count that the upstream holds once it has taken every message
+  // queued so far, and an answer reports it. The slots of a return queued before
+  // the answer are free in it, because the upstream ignores that return while it
+  // waits. Credits still owed are left out, because they follow as returns.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upstream <= {NUM_VCS{COUNT_W'(VC_DEPTH)}};
+    end else begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (return_go && (return_vc == VCW'(v))) begin
+          upstream[v] <= upstream[v] - COUNT_W'(spent[v]) + owed[v];
+        end else begin
+          upstream[v] <= upstream[v] - COUNT_W'(spent[v]);
+        end
+      end
+    end
+  end
+
   // Register the message
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,7 +153,7 @@ module rtr_in_credit
       if (answer_go) begin
         cq_kind <= KIND_ANSWER;
         cq_vc <= answer_vc;
-        cq_count <= COUNT_W'(VC_DEPTH) - used[answer_vc];
+        cq_count <= upstream[answer_vc];
       end else if (want_go) begin
         cq_kind <= KIND_WANT;
         cq_vc <= '0;
@@ -152,5 +172,10 @@ module rtr_in_credit
     cq_valid |-> (cq_count <= COUNT_W'(VC_DEPTH)));
   return_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
     (cq_valid && (cq_kind == KIND_RETURN)) |-> (cq_count != '0));
+  for (genvar v = 0; v < NUM_VCS; v++) begin : g_check_vc
+    upstream_is_free_space: assert property (@(posedge clk) disable iff (!rst_n)
+      ({1'b0, upstream[v]} == (COUNT_W + 1)'(VC_DEPTH) - (COUNT_W + 1)'(used[v]) - (COUNT_W + 1)'(owed[v])
+                              - (COUNT_W + 1)'(credit_inc[v])));
+  end
 
 endmodule

@@ -7,12 +7,14 @@ module rtr_in_request
   input  logic                      rst_n,
   input  logic                      sa_gnt,
 
-  // Packets on offer, one per VC
+  // Packets on offer, one per VC, as they stand once a grant of the seen
+  // request has taken its packet
   input  logic [NUM_VCS-1:0]        offer,
   input  logic [NUM_VCS-1:0][3:0]   offer_port,
   input  logic [NUM_VCS-1:0][3:0]   offer_len,
   input  logic [NUM_VCS-1:0]        offer_class,
   input  logic [NUM_VCS-1:0]        offer_spec,
+  input  logic [NUM_VCS-1:0]        offer_dying,
   input  logic [NUM_VCS-1:0]        dying,
 
   // Speculative header arriving now
@@ -37,6 +39,7 @@ module rtr_in_request
   output logic [VCW-1:0]            seen_vc,
   output logic                      seen_spec,
   output logic                      seen_dead,
+  output logic                      seen_held,
 
   output logic                      taken,
   output logic                      released,
@@ -47,6 +50,19 @@ module rtr_in_request
 
   // Count 15 cycles of waiting before a request gives way
   localparam int WAIT_W = 4;
+
+  typedef struct packed {
+    logic              valid;
+    logic [VCW-1:0]    vc;
+    logic [3:0]        port;
+    logic [3:0]        len;
+    logic              packet_class;
+    logic              spec;
+    logic              dead;
+    logic              renewed;
+    logic [WAIT_W-1:0] age;
+    logic [VCW-1:0]    turn;
+  } request_t;
 
   function automatic logic [VCW-1:0] lowest_index(input logic [NUM_VCS-1:0] bits);
     logic [VCW-1:0] index;
@@ -59,121 +75,138 @@ module rtr_in_request
     return index;
   endfunction
 
-  logic                  req_dead;
-  logic                  renewed;
-  logic [WAIT_W-1:0]     age;
-  logic [VCW-1:0]        turn;
+  request_t              request;
+  request_t              plan [2];
+  logic [1:0]            plan_keep;
+  logic [1:0]            plan_fast;
+  logic [1:0]            plan_offer;
+  logic [1:0][VCW-1:0]   plan_pick;
 
   logic                  dead_now;
   logic                  expired;
   logic                  rotate;
-  logic                  keep;
   logic [NUM_VCS-1:0]    req_onehot;
-  logic [NUM_VCS-1:0]    candidates;
-  logic [NUM_VCS-1:0]    upper;
-  logic [VCW-1:0]        pick;
+  logic [NUM_VCS-1:0]    seen_onehot;
+  logic [NUM_VCS-1:0]    blocked;
+  logic [NUM_VCS-1:0]    candidates [2];
+  logic [NUM_VCS-1:0]    upper [2];
 
-  // Decide whether the request stays
-  // A grant always refers to the request of the previous cycle, which is the
-  // current one only if the register was not reloaded at the last edge.
-  assign taken = sa_gnt && seen_valid && !renewed;
+  assign sa_req_valid = request.valid;
+  assign sa_req_vc    = request.vc;
+  assign sa_req_port  = request.port;
+  assign sa_req_len   = request.len;
+  assign sa_req_class = request.packet_class;
+  assign sa_req_spec  = request.spec;
 
   always_comb begin
     req_onehot = '0;
-    req_onehot[sa_req_vc] = 1'b1;
+    req_onehot[request.vc] = 1'b1;
+    seen_onehot = '0;
+    seen_onehot[seen_vc] = 1'b1;
   end
 
+  // Decide whether the request could stay
   // A request whose packet is dropped now is withdrawn in the next cycle, which
   // keeps the drop decision off the request register. A grant meanwhile is
   // answered by a kill.
-  assign dead_now = sa_req_valid && (req_dead || (sa_req_spec && spec_refuted));
-  assign expired  = (age == '1);
+  assign dead_now = request.valid && (request.dead || (request.spec && spec_refuted));
+  assign expired  = (request.age == '1);
 
   // Give way to another VC after a long wait
   // A request held by a busy output must not block the other traffic class. A
   // speculative request whose route is still unknown stays, because nothing
   // could confirm a grant that arrives after it is gone.
-  assign rotate = sa_req_valid && expired && !(sa_req_spec && spec_unresolved)
+  assign rotate = request.valid && expired && !(request.spec && spec_unresolved)
                   && |(offer & ~req_onehot);
 
-  assign keep     = sa_req_valid && !taken && !dead_now && !rotate;
-  assign released = sa_req_valid && !keep && !taken;
+  // Mask the VCs that must not load
+  // The request's own VC is masked while it stays. A request released at the
+  // last edge may still be granted now while its packet heads its VC, so that
+  // VC is masked for a cycle too.
+  assign blocked = (request.valid ? req_onehot : '0) | ((seen_valid && request.renewed) ? seen_onehot : '0);
 
-  // Pick the next VC in round robin
-  assign candidates = offer & ~((sa_req_valid && !taken) ? req_onehot : '0);
+  // Plan the next request without a grant (0) and with one (1)
+  // Both plans come from registers, so sa_gnt only selects between them.
+  assign plan_keep[0]  = request.valid && !dead_now && !rotate;
+  assign plan_keep[1]  = 1'b0;
+  assign candidates[0] = offer & ~blocked;
+  assign candidates[1] = offer;
 
   always_comb begin
-    for (int k = 0; k < NUM_VCS; k++) begin
-      upper[k] = candidates[k] && (VCW'(k) >= turn);
-    end
-  end
+    for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < NUM_VCS; k++) begin
+        upper[g][k] = candidates[g][k] && (VCW'(k) >= request.turn);
+      end
+      plan_pick[g]  = (|upper[g]) ? lowest_index(upper[g]) : lowest_index(candidates[g]);
+      plan_fast[g]  = !plan_keep[g] && fast_valid;
+      plan_offer[g] = !plan_keep[g] && !fast_valid && (|candidates[g]);
 
-  assign pick       = (|upper) ? lowest_index(upper) : lowest_index(candidates);
-  assign load_fast  = !keep && fast_valid;
-  assign load_offer = !keep && !fast_valid && (|candidates);
-  assign load_vc    = pick;
-
-  // Register the request
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sa_req_valid <= 1'b0;
-      sa_req_vc <= '0;
-      sa_req_port <= '0;
-      sa_req_len <= '0;
-      sa_req_class <= 1'b0;
-      sa_req_spec <= 1'b0;
-      req_dead <= 1'b0;
-      renewed <= 1'b0;
-      age <= '0;
-      turn <= '0;
-    end else begin
-      renewed <= load_fast || load_offer;
-      if (load_fast) begin
-        sa_req_valid <= 1'b1;
-        sa_req_vc <= fast_vc;
-        sa_req_port <= fast_port;
-        sa_req_len <= fast_len;
-        sa_req_class <= fast_class;
-        sa_req_spec <= 1'b1;
-        req_dead <= 1'b0;
-        age <= '0;
-      end else if (load_offer) begin
-        sa_req_valid <= 1'b1;
-        sa_req_vc <= pick;
-        sa_req_port <= offer_port[pick];
-        sa_req_len <= offer_len[pick];
-        sa_req_class <= offer_class[pick];
-        sa_req_spec <= offer_spec[pick];
-        req_dead <= dying[pick];
-        age <= '0;
-        turn <= (pick == VCW'(NUM_VCS - 1)) ? '0 : pick + 1'b1;
-      end else if (!keep) begin
-        sa_req_valid <= 1'b0;
-        sa_req_spec <= 1'b0;
-        req_dead <= 1'b0;
+      plan[g] = request;
+      plan[g].renewed = plan_fast[g] || plan_offer[g];
+      if (plan_fast[g]) begin
+        plan[g].valid = 1'b1;
+        plan[g].vc = fast_vc;
+        plan[g].port = fast_port;
+        plan[g].len = fast_len;
+        plan[g].packet_class = fast_class;
+        plan[g].spec = 1'b1;
+        plan[g].dead = 1'b0;
+        plan[g].age = '0;
+      end else if (plan_offer[g]) begin
+        plan[g].valid = 1'b1;
+        plan[g].vc = plan_pick[g];
+        plan[g].port = offer_port[plan_pick[g]];
+        plan[g].len = offer_len[plan_pick[g]];
+        plan[g].packet_class = offer_class[plan_pick[g]];
+        plan[g].spec = offer_spec[plan_pick[g]];
+        plan[g].dead = offer_dying[plan_pick[g]];
+        plan[g].age = '0;
+        plan[g].turn = (plan_pick[g] == VCW'(NUM_VCS - 1)) ? '0 : plan_pick[g] + 1'b1;
+      end else if (!plan_keep[g]) begin
+        plan[g].valid = 1'b0;
+        plan[g].spec = 1'b0;
+        plan[g].dead = 1'b0;
       end else begin
-        req_dead <= dying[sa_req_vc];
+        plan[g].dead = dying[request.vc];
         if (!expired) begin
-          age <= age + 1'b1;
+          plan[g].age = request.age + 1'b1;
         end
       end
     end
   end
 
+  // Select the plan by the grant
+  assign taken      = sa_gnt && seen_held;
+  assign released   = request.valid && !plan_keep[0] && !taken;
+  assign load_fast  = taken ? plan_fast[1] : plan_fast[0];
+  assign load_offer = taken ? plan_offer[1] : plan_offer[0];
+  assign load_vc    = taken ? plan_pick[1] : plan_pick[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request <= '0;
+    end else begin
+      request <= taken ? plan[1] : plan[0];
+    end
+  end
+
   // Remember what the allocator saw
   // The allocator ignores the request in the cycle after a grant, so that
-  // request can never be granted.
+  // request can never be granted. A grant refers to the request of the
+  // previous cycle, which is still held only if it was kept at the last edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_valid <= 1'b0;
       seen_vc <= '0;
       seen_spec <= 1'b0;
       seen_dead <= 1'b0;
+      seen_held <= 1'b0;
     end else begin
-      seen_valid <= sa_req_valid && !sa_gnt;
-      seen_vc <= sa_req_vc;
-      seen_spec <= sa_req_spec;
-      seen_dead <= sa_req_valid && (req_dead || dying[sa_req_vc]);
+      seen_valid <= request.valid && !sa_gnt;
+      seen_vc <= request.vc;
+      seen_spec <= request.spec;
+      seen_dead <= request.valid && (request.dead || dying[request.vc]);
+      seen_held <= !sa_gnt && plan_keep[0];
     end
   end
 
@@ -183,6 +216,8 @@ module rtr_in_request
   no_grant_twice: assert property (@(posedge clk) disable iff (!rst_n)
     sa_gnt |=> !sa_gnt);
   offer_is_fresh: assert property (@(posedge clk) disable iff (!rst_n)
-    load_offer |-> offer[pick]);
+    load_offer |-> offer[load_vc]);
+  held_is_seen: assert property (@(posedge clk) disable iff (!rst_n)
+    seen_held == (seen_valid && request.valid && !request.renewed));
 
 endmodule

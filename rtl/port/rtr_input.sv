@@ -111,6 +111,7 @@ module rtr_input
   // Speculation
   spec_state_t                      spec_state;
   logic [VCW-1:0]                   spec_vc;
+  logic [NUM_VCS-1:0]               spec_onehot;
   logic [3:0]                       spec_port;
   logic [PTR_W-1:0]                 spec_start;
   logic                             spec_open;
@@ -120,11 +121,22 @@ module rtr_input
   // Kills waiting for the kill output
   logic [NUM_VCS-1:0]               pending_kill;
 
+  // Grant of the last cycle
+  logic                             grant_kill;
+  logic [NUM_VCS-1:0]               grant_pop;
+  logic [VCW-1:0]                   grant_vc;
+  logic                             grant_spec;
+
+  // Drops
+  logic [NUM_VCS-1:0]               retract;
+  logic [NUM_VCS-1:0]               dying;
+
   // Request register
   logic                             seen_valid;
   logic [VCW-1:0]                   seen_vc;
   logic                             seen_spec;
   logic                             seen_dead;
+  logic                             seen_held;
   logic                             req_taken;
   logic                             req_released;
   logic                             load_fast;
@@ -258,27 +270,39 @@ module rtr_input
     end
   end
 
-  // Settle grants and speculation outcomes
-  // A grant that meets a dead or refuted request is answered by a kill in the
-  // same cycle, so these terms may depend on sa_gnt.
+  // Register the grant
+  // A grant is settled in the next cycle, so that sa_kill and sa_confirm come
+  // from flops. The grant of a dropped or refuted request is answered by a
+  // kill then, and a speculation already confirmed is confirmed then.
   logic seen_unusable;
-  logic kill_grant;
-  logic take_any;
-  logic take_plain;
-  logic take_spec;
-  logic confirm_grant;
+  logic spec_granted;
+
+  assign seen_unusable = seen_valid && (seen_dead || dying[seen_vc] || (seen_spec && spec_resolved && !spec_match));
+  assign spec_granted  = sa_gnt && seen_spec && !seen_unusable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_kill <= 1'b0;
+      grant_pop <= '0;
+      grant_vc <= '0;
+      grant_spec <= 1'b0;
+    end else begin
+      grant_kill <= sa_gnt && seen_unusable;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        grant_pop[v] <= sa_gnt && !seen_spec && !seen_unusable && (seen_vc == VCW'(v));
+      end
+      grant_vc <= seen_vc;
+      grant_spec <= seen_spec;
+    end
+  end
+
+  // Resolve the speculative connection
   logic confirm_conn;
   logic mispredict_wanted;
 
-  assign seen_unusable  = seen_valid && (seen_dead || (seen_spec && spec_resolved && !spec_match));
-  assign kill_grant    = sa_gnt && seen_unusable;
-  assign take_any      = sa_gnt && seen_valid && !kill_grant;
-  assign take_plain    = take_any && !seen_spec;
-  assign take_spec     = take_any && seen_spec;
-  assign confirm_grant = take_spec && spec_resolved;
-  assign confirm_conn  = (spec_state == SPEC_CONN) && spec_resolved && spec_match;
-  assign mispredict_wanted    = (spec_state == SPEC_CONN) && spec_resolved && !spec_match;
-  assign sa_confirm    = confirm_grant || confirm_conn;
+  assign confirm_conn      = (spec_state == SPEC_CONN) && spec_resolved && spec_match;
+  assign mispredict_wanted = (spec_state == SPEC_CONN) && spec_resolved && !spec_match;
+  assign sa_confirm        = confirm_conn;
 
   // Arbitrate the kill output
   // Kills of dropped packets wait in pending_kill and go out one per cycle. Their
@@ -290,19 +314,19 @@ module rtr_input
 
   assign pending_any  = |pending_kill;
   assign pending_vc   = lowest_index(pending_kill);
-  assign mispredict_issue = !kill_grant && !pending_any && mispredict_wanted;
+  assign mispredict_issue = !grant_kill && !pending_any && mispredict_wanted;
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      pending_issue[v] = !kill_grant && pending_any && (pending_vc == VCW'(v));
+      pending_issue[v] = !grant_kill && pending_any && (pending_vc == VCW'(v));
     end
   end
 
-  assign sa_kill = kill_grant || pending_any || mispredict_wanted;
+  assign sa_kill = grant_kill || pending_any || mispredict_wanted;
 
   always_comb begin
-    if (kill_grant) begin
-      sa_kill_vc = seen_vc;
+    if (grant_kill) begin
+      sa_kill_vc = grant_vc;
     end else if (pending_any) begin
       sa_kill_vc = pending_vc;
     end else begin
@@ -314,27 +338,42 @@ module rtr_input
   // A connected packet leaves a dead region that the read pointer skips later.
   // A packet that no grant reached is taken back from the buffer at once.
   logic [NUM_VCS-1:0]      pop;
-  logic [NUM_VCS-1:0][5:0] remaining;
+  logic [NUM_VCS-1:0]      count_one;
+  logic [NUM_VCS-1:0]      count_two;
+  logic [NUM_VCS-1:0]      count_some;
+  logic [NUM_VCS-1:0]      count_many;
+  logic [NUM_VCS-1:0]      count_more;
+  logic [NUM_VCS-1:0]      remaining_one;
+  logic [NUM_VCS-1:0]      remaining_some;
   logic [NUM_VCS-1:0]      spec_here;
   logic [NUM_VCS-1:0]      connected;
   logic [NUM_VCS-1:0]      dead_set;
-  logic [NUM_VCS-1:0]      retract;
-  logic [NUM_VCS-1:0]      dying;
   logic [NUM_VCS-1:0]      drop_young;
 
+  // Compare counts ahead of the pop
+  // The front moves by one packet at most, so the counts are decoded from the
+  // register and the pop only selects. This keeps a subtraction off the offer
+  // and drop paths.
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      pop[v] = (take_plain && (seen_vc == VCW'(v))) || (sa_confirm && (spec_vc == VCW'(v)));
-      remaining[v] = packet_count[v] - 6'(pop[v]);
-      spec_here[v] = (spec_state != SPEC_IDLE) && (spec_vc == VCW'(v));
+      count_one[v] = (packet_count[v] == 6'd1);
+      count_two[v] = (packet_count[v] == 6'd2);
+      count_some[v] = (packet_count[v] != '0);
+      count_many[v] = (packet_count[v] > 6'd1);
+      count_more[v] = (packet_count[v] > 6'd2);
 
-      connected[v] = (packet_count[v] == '0)
-                     || ((spec_state == SPEC_CONN) && spec_open && (spec_vc == VCW'(v)) && !mispredict_issue)
-                     || (take_any && (seen_vc == VCW'(v)) && (packet_count[v] == 6'd1));
+      pop[v] = grant_pop[v] || (sa_confirm && spec_onehot[v]);
+      remaining_one[v] = pop[v] ? count_two[v] : count_one[v];
+      remaining_some[v] = pop[v] ? count_many[v] : count_some[v];
+      spec_here[v] = (spec_state != SPEC_IDLE) && spec_onehot[v];
+
+      connected[v] = !count_some[v]
+                     || ((spec_state == SPEC_CONN) && spec_open && spec_onehot[v] && !mispredict_issue)
+                     || (grant_pop[v] && count_one[v]);
       dead_set[v] = drop[v] && connected[v];
       retract[v] = drop[v] && !connected[v];
-      dying[v] = retract[v] && (remaining[v] == 6'd1);
-      drop_young[v] = drop[v] && (remaining[v] != '0);
+      dying[v] = retract[v] && remaining_one[v];
+      drop_young[v] = drop[v] && remaining_some[v];
     end
   end
 
@@ -375,25 +414,22 @@ module rtr_input
   logic [NUM_VCS-1:0] rewind;
   logic [NUM_VCS-1:0] skip;
 
-  // The grant only chooses between two sets formed from registers.
   logic [NUM_VCS-1:0] ignore_at_grant;
   logic [NUM_VCS-1:0] ignore_otherwise;
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
       permit[v] = sa_rd && (sa_rd_vc == VCW'(v));
-      ignore_at_grant[v] = (seen_vc == VCW'(v)) && (seen_spec || (rd_ptr[v] == taken_back_at[v]));
+      ignore_at_grant[v] = (grant_vc == VCW'(v)) && (grant_spec || (rd_ptr[v] == taken_back_at[v]));
       ignore_otherwise[v] = (pending_any && (pending_vc == VCW'(v)) && dead_reached[v])
-                            || (!pending_any && mispredict_wanted && (spec_vc == VCW'(v)));
-      ignore[v] = (sa_gnt && seen_unusable) ? ignore_at_grant[v] : ignore_otherwise[v];
+                            || (!pending_any && mispredict_wanted && spec_onehot[v]);
+      ignore[v] = grant_kill ? ignore_at_grant[v] : ignore_otherwise[v];
       read[v] = permit[v] && !ignore[v];
 
       // Speculative reads keep their slots until the route is confirmed.
-      hold[v] = ((spec_state == SPEC_CONN) && (spec_vc == VCW'(v)) && !confirm_conn)
-                || (take_spec && !spec_resolved && (seen_vc == VCW'(v)))
-                || dead_reached[v];
-      confirm_here[v] = sa_confirm && (spec_vc == VCW'(v));
-      rewind[v] = mispredict_issue && (spec_vc == VCW'(v));
+      hold[v] = ((spec_state == SPEC_CONN) && spec_onehot[v] && !confirm_conn) || dead_reached[v];
+      confirm_here[v] = sa_confirm && spec_onehot[v];
+      rewind[v] = mispredict_issue && spec_onehot[v];
       skip[v] = dead_reached[v] && (!pending_kill[v] || pending_issue[v]);
     end
   end
@@ -411,10 +447,12 @@ module rtr_input
 
   assign vc_idle = empty[ph_vc] && (packet_count[ph_vc] == '0) && !dead_valid[ph_vc] && !pending_kill[ph_vc];
 
-  // A prediction is stale in the cycle its update is sent, so it is not used then.
+  // A prediction is stale in the cycle its update is sent, so it is not used
+  // then. A speculation also waits while a failed one ends and while the
+  // allocator may still grant the previous one, which it saw last cycle.
   assign spec_begin = data_phit && (frame_state[ph_vc] == FRAME_IDLE) && !ph_err && (h0_len != 4'd0)
                       && cfg_predict_en && pred_ready && pred_hit && !update_valid && veto_allowed
-                      && (spec_state == SPEC_IDLE) && vc_idle;
+                      && (spec_state == SPEC_IDLE) && !(seen_valid && seen_spec) && !spec_failed && vc_idle;
 
   // Track the speculative packet
   // A failed route check ends the speculation one cycle late, which keeps the
@@ -443,7 +481,9 @@ module rtr_input
     end else begin
       case (spec_state)
         SPEC_IDLE: begin
-          if (spec_begin) begin
+          if (spec_granted) begin
+            spec_state <= SPEC_CONN;
+          end else if (spec_begin) begin
             spec_state <= load_fast ? SPEC_REQ : SPEC_CAND;
           end
         end
@@ -455,8 +495,8 @@ module rtr_input
           end
         end
         SPEC_REQ: begin
-          if (take_spec) begin
-            spec_state <= spec_resolved ? SPEC_IDLE : SPEC_CONN;
+          if (spec_granted) begin
+            spec_state <= SPEC_CONN;
           end else if (req_taken || req_released) begin
             spec_state <= SPEC_IDLE;
           end
@@ -473,6 +513,7 @@ module rtr_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spec_vc <= '0;
+      spec_onehot <= '0;
       spec_port <= '0;
       spec_start <= '0;
       spec_open <= 1'b0;
@@ -480,6 +521,7 @@ module rtr_input
       spec_match <= 1'b0;
     end else if (spec_begin) begin
       spec_vc <= ph_vc;
+      spec_onehot <= arrive;
       spec_port <= pred_port;
       spec_start <= wr_ptr[ph_vc];
       spec_open <= 1'b1;
@@ -497,25 +539,38 @@ module rtr_input
   end
 
   // Offer the oldest unrequested packet of each VC
+  // The packet that the allocator saw last cycle is skipped, so that the
+  // register can take the next one if the grant comes now. Without a grant the
+  // request keeps its own VC, and the skipped offer is never used.
   logic [NUM_VCS-1:0]      offer;
   logic [NUM_VCS-1:0][3:0] offer_port;
   logic [NUM_VCS-1:0][3:0] offer_len;
   logic [NUM_VCS-1:0]      offer_class;
   logic [NUM_VCS-1:0]      offer_spec;
-  logic [NUM_VCS-1:0]      route_known;
+  logic [NUM_VCS-1:0]      offer_dying;
   logic [NUM_VCS-1:0]      offer_plain;
+  logic [NUM_VCS-1:0]      advance;
+  logic [NUM_VCS-1:0]      front_pick;
+  logic [NUM_VCS-1:0]      waiting_one;
+  logic [NUM_VCS-1:0]      waiting_some;
+  logic [NUM_VCS-1:0]      route_known;
 
-  // Present the second packet when the first leaves in this cycle
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
-      route_known[v] = (remaining[v] > 6'd1) || young_known[v];
-      offer_plain[v] = (remaining[v] != '0) && route_known[v] && !dead_valid[v] && !pending_kill[v]
-                       && !(spec_here[v] && !confirm_here[v]);
-      offer_spec[v] = (spec_state == SPEC_CAND) && (spec_vc == VCW'(v)) && !spec_resolved && !spec_failed;
+      advance[v] = seen_held && (seen_vc == VCW'(v)) && !seen_dead
+                   && (!seen_spec || (spec_resolved && spec_match));
+      front_pick[v] = pop[v] || advance[v];
+      waiting_one[v] = front_pick[v] ? count_two[v] : count_one[v];
+      waiting_some[v] = front_pick[v] ? count_many[v] : count_some[v];
+      route_known[v] = (front_pick[v] ? count_more[v] : count_many[v]) || young_known[v];
+      offer_plain[v] = waiting_some[v] && route_known[v] && !dead_valid[v] && !pending_kill[v]
+                       && !(spec_here[v] && !confirm_here[v] && !advance[v]);
+      offer_spec[v] = (spec_state == SPEC_CAND) && spec_onehot[v] && !spec_resolved && !spec_failed;
       offer[v] = offer_plain[v] || offer_spec[v];
-      offer_port[v] = offer_spec[v] ? spec_port : front_route[v][pop[v]];
-      offer_len[v] = front_len[v][pop[v]];
-      offer_class[v] = front_class[v][pop[v]];
+      offer_port[v] = offer_spec[v] ? spec_port : front_route[v][front_pick[v]];
+      offer_len[v] = front_len[v][front_pick[v]];
+      offer_class[v] = front_class[v][front_pick[v]];
+      offer_dying[v] = retract[v] && waiting_one[v];
     end
   end
 
@@ -528,6 +583,7 @@ module rtr_input
     .offer_len       (offer_len),
     .offer_class     (offer_class),
     .offer_spec      (offer_spec),
+    .offer_dying     (offer_dying),
     .dying           (dying),
     .fast_valid      (spec_begin),
     .fast_vc         (ph_vc),
@@ -546,6 +602,7 @@ module rtr_input
     .seen_vc         (seen_vc),
     .seen_spec       (seen_spec),
     .seen_dead       (seen_dead),
+    .seen_held       (seen_held),
     .taken           (req_taken),
     .released        (req_released),
     .load_fast       (load_fast),
@@ -675,6 +732,7 @@ module rtr_input
     .rst_n        (rst_n),
     .want         (want),
     .answer_start (ph_resync_req),
+    .spent        (store | discard),
     .used         (used),
     .credit_inc   (credit_inc),
     .cq_ready     (cq_ready),
@@ -693,12 +751,16 @@ module rtr_input
 
   control_phits_only: assert property (@(posedge clk) disable iff (!rst_n)
     (ph_kill || ph_resync_req) |-> (ph_ctrl && !ph_valid));
+  spec_onehot_matches: assert property (@(posedge clk) disable iff (!rst_n)
+    (spec_state != SPEC_IDLE) |-> (spec_onehot == (NUM_VCS'(1) << spec_vc)));
   one_speculation: assert property (@(posedge clk) disable iff (!rst_n)
     sa_req_spec |-> (spec_state != SPEC_CONN));
   spec_request_matches: assert property (@(posedge clk) disable iff (!rst_n)
     (sa_req_spec && (spec_state == SPEC_REQ)) |-> (sa_req_vc == spec_vc));
   spec_grant_state: assert property (@(posedge clk) disable iff (!rst_n)
-    take_spec |-> ((spec_state == SPEC_REQ) || spec_resolved));
+    spec_granted |-> ((spec_state == SPEC_REQ) || ((spec_state == SPEC_IDLE) && spec_resolved && spec_match)));
+  front_pick_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+    (pop & advance) == '0);
   spec_start_order: assert property (@(posedge clk) disable iff (!rst_n)
     (spec_state != SPEC_IDLE) |-> (((spec_start - spec_free) <= (spec_rd - spec_free))
                                     && ((spec_state == SPEC_CONN) || (spec_rd == spec_start))));

@@ -34,12 +34,27 @@ module rtr_vc_descriptors
 
   descriptor_t            entries [DEPTH];
   descriptor_t            entries_next [DEPTH];
-  logic [CNT_W-1:0] remaining;
+  logic [CNT_W-1:0]       remaining;
+  logic [DEPTH:0]         count_at;
+  logic [DEPTH:0]         remaining_at;
+
+  // Locate the new tail
+  // The count is decoded from the register and shifted by the pop, so the pop
+  // reaches the write enables through one multiplexer.
+  assign remaining = count - CNT_W'(pop);
+
+  always_comb begin
+    for (int i = 0; i <= DEPTH; i++) begin
+      count_at[i] = (count == CNT_W'(i));
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      remaining_at[i] = pop ? count_at[i + 1] : count_at[i];
+    end
+    remaining_at[DEPTH] = !pop && count_at[DEPTH];
+  end
 
   // Shift out the head, then write at the new tail
   // Entry 0 is always the oldest, so the request logic reads fixed entries.
-  assign remaining = count - CNT_W'(pop);
-
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (pop && (i < DEPTH - 1)) begin
@@ -48,13 +63,13 @@ module rtr_vc_descriptors
         entries_next[i] = entries[i];
       end
 
-      if (push && (remaining == CNT_W'(i))) begin
+      if (push && remaining_at[i]) begin
         entries_next[i].len = push_len;
         entries_next[i].packet_class = push_class;
         entries_next[i].route = '0;
       end
 
-      if (route_write && (remaining == CNT_W'(i + 1))) begin
+      if (route_write && remaining_at[i + 1]) begin
         entries_next[i].route = route;
       end
     end
