@@ -1,0 +1,550 @@
+PORNIC-RTR specification
+========================
+
+PORNIC-RTR is the router of a 4D-torus interconnect. It switches 64-bit
+phits between eight link ports and one NIC port at a core clock of
+1.125 GHz in ASAP7. It predicts each packet's output port from the port's
+recent routing decisions, so that virtual-channel and switch allocation
+start while the header is still arriving. A computed route confirms or
+kills the speculation one cycle after it is known, and a killed packet is
+replayed from its input buffer. The scheme follows the reference paper on
+predictive switching for 2-D tori, generalized here to four dimensions.
+
+The router is built in two levels:
+
+=============== ================= ================================= ========== =====================================================
+Level           Module            Instances                         Routing    Memories
+=============== ================= ================================= ========== =====================================================
+Port partition  ``rtr_port``      ``u_port_xp`` ... ``u_port_wn``   M1 to M6   4 x ``fakeregfile_64x64``, 1 x ``fakeram7_256x32``
+Top             ``pornic_rtr``    one                               M1 to M7   4 x ``fakeregfile_128x64``
+=============== ================= ================================= ========== =====================================================
+
+Ports are named by dimension (x, y, z, w) and direction (p, n). Port
+``xp`` faces the +x neighbour, receives packets that travel in -x and sends
+packets that travel in +x. The crossbar index of a port is xp 0, xn 1, yp 2,
+yn 3, zp 4, zn 5, wp 6, wn 7 and NIC 8, and ``dim(p) = p >> 1``. The pins
+and registers are listed in the interface document.
+
+Floorplan
+---------
+
+The eight partitions stand in two rows of four, north and south of a
+horizontal spine. The north row is placed R0 with its link edge facing
+north, and the south row is mirrored (MX). From west to east the columns
+hold the x, y, z and w dimensions, with the ``p`` port in the north row.
+Straight-through traffic, the most common case in dimension-order routing,
+therefore crosses the spine within one column. Each crossbar output slice
+sits in the spine next to its output partition, the allocator sits at
+the spine's centre, and the NIC buffers fill the spine's east end with the
+NIC pins on the east edge.
+
+Inside a partition the data flows from the link edge (receive and transmit
+FIFOs, CRC) to the crossbar edge (request, grant and data pins). The four
+VC memories stand near the crossbar edge with their pins toward the centre,
+and the pattern table stands beside the header and route logic.
+
+The plan's first estimate sized a partition from 22,000 cells of about
+0.14 um2 (3,100 um2) and 1,290 um2 of memories. At 54% utilization this
+gives a core of about 8,100 um2, roughly 100 x 81 um. Two rows, a spine of
+about 40 um for the 33.6 um NIC memories and the crossbar buses, 12 um
+channels, a 12 um west margin for the clock trunk and 4 um strips along the
+long edges give a die of about 450 x 210 um. The Floorplan document derives
+these figures again from the synthesized netlist and the kit's grids, and
+its outlines replace these estimates.
+
+Clocks, resets and modes
+------------------------
+
+=================== =========================== ================ ====================================
+Clock               Source                      Period           Domain
+=================== =========================== ================ ====================================
+``core_clk``        chip PLL, southwest corner  888.9 ps         everything between the FIFOs
+``<p>_rx_clk``      PHY recovered clock         999.8 ps         receive FIFO write side
+``<p>_tx_clk``      PHY transmit clock          1000 ps          transmit and credit FIFO read side
+``scan_clk``        tester                      4000 ps          every register in scan shift
+=================== =========================== ================ ====================================
+
+The link clocks are asynchronous to the core clock and to each other. In
+the ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk``
+clocks all registers through the clock multiplexers of each partition and
+of the top. Clock gates take ``scan_en`` as their test enable.
+
+Each domain has an asynchronous, active-low reset. A reset
+synchronizer in the domain releases it on a clock edge, and registers use
+synchronous reset from there, because no ASAP7 scan flip-flop has an
+asynchronous reset. The top synchronizes ``core_rst_n`` once and drives
+the ``core_rst_n`` of all partitions from that synchronizer.
+
+Each asynchronous FIFO is reset as a unit. The local reset synchronizer of
+each side has the AND of both domains' raw resets as its clear, so either
+reset stops both sides at once. A side clears its pointers with its
+clock, and it writes, reads or reports entries only when it is released
+and the far side's released status, brought over by a synchronizer, is 1.
+A side whose far clock is stopped therefore stays idle, and no stale
+pointer is ever read. A partition sees a reset event while either of its
+FIFOs is not operational on the core side, and a core reset counts as one.
+
+No port accepts a transfer while the logic behind it is in reset. What a
+reset of one domain does alone:
+
+=================== ========================================= =========================================== ==========================================
+Reset               Cleared                                   Dropped                                     Recovery
+=================== ========================================= =========================================== ==========================================
+``core_rst_n``      every input buffer, descriptor and        every packet inside the router, and the     every link runs the credit exchange below
+                    predictor (the pattern table is cleared   rest of packets cut at a link               (its transmitter ignores the first 16
+                    by 256 writes and no prediction is used                                               answer headers), the NIC readies rise when
+                    until done), the allocator, the NIC                                                   the buffers are empty, and you must write
+                    buffers and the configuration registers                                               the configuration registers again
+``<p>_rx_rst_n``    the receive FIFO of port p                phits and credit messages in that FIFO,     port p holds its transmitter and asks for
+                                                              and the incomplete packet of each VC when   an exchange (WANT), so both directions of
+                                                              the neighbour's request arrives             link p are exchanged
+``<p>_tx_rst_n``    the transmit FIFO and credit FIFO of      phits and credit messages in those FIFOs,   the same as a receive reset
+                    port p                                    and the rest of a packet cut at port p
+=================== ========================================= =========================================== ==========================================
+
+Complete packets in the input buffers survive a link reset and are
+forwarded. A link reset does not affect another port.
+
+Phits and packets
+-----------------
+
+Each cycle of a link clock carries the fields of one link port
+(``valid``, ``vc``, ``tail``, ``ctrl``, ``phit[63:0]``, ``crc[7:0]`` and the
+credit sideband ``credit_valid``, ``credit_vc``, ``credit_init``,
+``credit_count[6:0]``). A packet is 2 to 16 phits, so that a VC of 64
+entries holds a whole packet as virtual cut-through requires. The header is
+two data phits:
+
+======= ========== ========================================================================
+Phit    Bits       Field
+======= ========== ========================================================================
+H0      [63:60]    type: 0 data, 1 configuration, other values are data
+H0      [59:56]    length minus one (1 to 15). A length of 0 is malformed
+H0      [55]       traffic class: 0 request, 1 response
+H0      [54:47]    direction bits D[7:0]. D[i] is set when the minimal route leaves through
+                   ports that send in direction i
+H1      [15:0]     destination: x [3:0], y [7:4], z [11:8], w [15:12]
+H1      [31:16]    source, in the same layout
+======= ========== ========================================================================
+
+Other header bits and payload are free. ``tail`` is 1 on the last phit
+only, and framing follows the H0 length. An H0 that arrives with a CRC
+error is framed by the tail flag instead.
+
+A control phit (``ctrl`` = 1) is not written into a VC buffer and takes
+no credit. Its code is in bits [63:60]:
+
+========== ============== ============================================================================
+Code       Name           Meaning
+========== ============== ============================================================================
+1          KILL           ``tail`` = 1. The receiver discards the incomplete packet of ``vc``
+2          RESYNC_REQ     ``vc`` = 0, ``tail`` = 0, exchange tag in bit [59]. Starts a credit answer
+other      none           ignored
+========== ============== ============================================================================
+
+The credit sideband carries one message per cycle:
+
+============== ============= ============================= =====================================================
+credit_valid   credit_init   credit_count                  Message
+============== ============= ============================= =====================================================
+1              0             1 to 64                       RETURN of that many credits of ``credit_vc``
+1              1             96 + tag                      answer header, followed by one ANSWER per VC
+1              1             0 to 64                       ANSWER: ``credit_vc`` has that many free entries
+0              1             any                           WANT: the receiver asks for a credit exchange
+============== ============= ============================= =====================================================
+
+CRC
+~~~
+
+The CRC is CRC-8 with polynomial x^8+x^2+x+1 (0x07), initial value 0, MSB
+first, no reflection and no final XOR, over ``{valid, vc, tail, ctrl,
+phit, credit_valid, credit_vc, credit_init, credit_count}`` (80 bits at
+four VCs). It is sent in each cycle and checked in each cycle in which
+``valid``, ``credit_valid`` or ``credit_init`` is set.
+
+=================== ==========================================================================================
+Received CRC        Receiver action
+=================== ==========================================================================================
+CRC(M)              clean
+~CRC(M)             flagged upstream: the phit takes its error flag, and a credit message is honoured
+anything else       bit error: the phit takes its error flag, a credit message is discarded, and this port's
+                    transmitter starts a credit exchange. A control phit with ``tail`` = 1 is taken as KILL
+                    on its VC, and one with ``tail`` = 0 is dropped
+=================== ==========================================================================================
+
+The polynomial has the factor x+1, so a single flipped bit cannot yield
+the complement. The fields ``vc``, ``tail`` and ``ctrl`` of an errored
+phit are trusted. A flip in one of them is a known limitation of the
+single-bit error model.
+
+An error flag travels with each phit, in flip-flops beside each VC memory
+and through the crossbar slice. The transmitter sends a flagged phit with
+the complement of its correct CRC and puts no credit message in such
+a cycle, and the NIC port raises ``nic_ej_error`` with it. A packet whose
+H0 is flagged raises no request and is discarded up to its tail or a KILL.
+A packet whose H1 is flagged is dropped (killed if connected) and is not
+replayed. A flagged payload phit is forwarded flagged.
+
+Routing
+-------
+
+Route computation is dimension order. The first dimension d (x, y, z, w)
+in which the destination differs from ``COORD`` selects port 2d when
+D[2d] is set and D[2d+1] is not, and port 2d+1 in the opposite case. When
+neither or both are set the packet is malformed. When all four dimensions
+match, the route is the NIC (port 8). The route is known only after H1.
+
+The direction bits are the four-dimensional form of the classification in
+the reference paper (section Reduction of Mis-Predicted Packets). The
+source sets them once and no router changes them. The veto generalizes
+the paper's table (section Conditions for Predictive Switching) from two
+to four dimensions: a prediction P made at input p is allowed only if P is
+the NIC, or D[P] is set and ``dim(P) >= dim(p)``. Dimension order does not
+turns back to a lower dimension, so a prediction to one is impossible.
+Predictions are never made at the NIC input.
+
+Following the paper's section Detection of Mis-Predicted Packets, each
+router checks that a packet stays in its minimal quadrant. At input p the
+packet is a stray if D[p^1] is clear while it still has to travel in
+``dim(p)``, if a dimension below ``dim(p)`` still differs from ``COORD``,
+or if its route is port p itself (a U-turn). Strays and malformed packets
+are dropped, and killed if connected. No register counts them.
+
+Ports whose ``PREDICT_EN`` bit is clear forward only after route
+computation. Disabling prediction on the dateline ports of each ring
+bounds how far a stray can travel, in the same way as the paper's
+non-predictive routers at the edge of each row and column.
+
+Virtual channels
+~~~~~~~~~~~~~~~~
+
+Each link port has ``NUM_VCS`` VCs (4 by default, 4 to 6 accepted). The
+class of VC v is ``v[0]`` (0 request, 1 response). VCs 2 and 3 form the
+post-dateline set and the others the pre-dateline set, so the extra VCs 4
+and 5 join the pre-dateline set. The allocator picks the output VC as the
+lowest free VC of the packet's class and of the set ``(dim(o) == dim(p)
+and p != 8 ? set(input VC) : 0) | DATELINE[o]``. A packet therefore
+changes to the post-dateline set when it crosses a wrap link, and starts
+again in the pre-dateline set in each new dimension. Classes and sets keep
+dimension-order routing on the torus free of routing and protocol
+deadlock. The NIC output uses the class as its VC.
+
+Prediction
+----------
+
+Each partition predicts from a history ``h[15:0]`` of its last four routes,
+four bits each and the newest in ``h[3:0]``, cleared by reset. The pattern
+table (256 x 32, one port) is indexed by ``h[7:0] ^ h[15:8]`` and tagged
+with ``h[15:8]``:
+
+========== ==================================
+Bits       Field
+========== ==================================
+[3:0]      predicted port
+[5:4]      confidence
+[13:6]     tag
+[14]       valid
+[31:15]    zero
+========== ==================================
+
+On each computed route of a clean, non-stray packet the table is updated
+in cycle A at the old index. A hit raises the confidence to at most 3. A
+valid entry with the same tag but another port loses one confidence, or
+takes the new port with confidence 1 when its confidence was 0. A miss
+writes ``{route, 1, tag, valid}``. In cycle B the new index is read, and
+the result is registered in cycle B+1 as the prediction for the next
+packet. The update and the lookup therefore do not meet on the single
+port.
+
+A packet is requested speculatively only if it is the oldest packet of its
+VC, ``PREDICT_EN`` is set for the port, the prediction is ready, valid and
+tag-matched, its confidence is at least ``PREDICT_THRESHOLD``, the veto
+allows it, its H0 was clean and no other speculation of the partition is
+unconfirmed. Otherwise the packet waits for its route. A VC's next packet
+is not requested while its current packet is an unconfirmed speculation.
+
+Pipeline
+--------
+
+A predicted hit takes eight core cycles from the receive FIFO read to the
+transmit FIFO write, two fewer than the specification allows:
+
+===== ======================= ==================================================================================
+Cycle Where                   Stage
+===== ======================= ==================================================================================
+1     input partition         receive FIFO read into its output register
+2     input partition         CRC check, H0 decode, veto, VC memory write, speculative request registered
+3     top                     switch and output-VC allocation, grant registered
+4     input partition         grant received, memory read address registered
+5     input partition, top    memory read, VC select, read data registered at the crossbar edge
+6     top                     crossbar slice multiplexer, registered beside the output partition
+7     output partition        input register, CRC regeneration
+8     output partition        transmit FIFO write
+===== ======================= ==================================================================================
+
+The allocator grants a port's next packet while the current one is still
+being read, so the next head follows the previous tail with no idle cycle.
+One idle cycle per packet would cost up to 12% of the rate.
+
+The allocator holds the credit counters and the output-VC state of all
+outputs. It checks credits and output VCs in the cycle of the grant and
+takes a credit at each permit, and both would cross a partition boundary
+if the output partition held them. The output partition relays the credit
+messages that arrive from downstream (``sa_credit_*``) and holds its link
+for a credit exchange (``sa_hold``).
+
+Mispredict loop
+~~~~~~~~~~~~~~~
+
+The implementation plan (section Units and pipeline) closes the mispredict
+loop in one cycle from the compare in the input partition, through the kill
+of the speculative grant at the allocator in the spine, back to the rewind
+of the read pointer in the partition. That path crosses two partition
+boundaries, and clock offsets on top registers cannot shorten it, because
+an offset inside the partition applies to all eight copies.
+
+This design changes the loop. The compare of computed and predicted port
+drives ``sa_kill`` and ``sa_confirm`` combinationally from partition
+registers, and the allocator registers their effect. The partition rewinds
+its read pointer from its own compare in the same cycle. The loop ends
+at the top's allocator registers and crosses one boundary, so an offset on
+those registers can help it, and the rewind path stays inside the
+partition. The partition's constraints set pin budgets for the loop's
+segments.
+
+Kill and replay
+---------------
+
+Each VC buffer is a circular 64-entry memory with four pointers:
+
+=========== ======================================================================================
+Pointer     Meaning
+=========== ======================================================================================
+wr          next entry to write
+rd          next entry to read for a permit
+start       first phit of the VC's unconfirmed speculation, otherwise equal to rd
+free        oldest entry not yet returned upstream. It follows start in each cycle
+=========== ======================================================================================
+
+Entries between free and start have been read on a confirmed route and are
+returned as credits. An entry of an unconfirmed speculation is not
+returned, so a replay cannot read a freed entry.
+
+The allocator issues at most one permit per input and cycle. A permit
+needs readable phits in ``sa_avail`` after subtracting the permit of the
+previous cycle on that VC, a credit of the output VC and a free output
+slot. It takes the credit when it is issued. A speculative connection
+keeps its last permit until it is confirmed, so a kill always finds its
+connection and a tail is never sent on an unconfirmed port.
+
+A kill names one VC (``sa_kill_vc``) and ends the youngest connection of the
+input on it:
+
+=================== ======================================= ===============================================================
+Cause               Partition                               Allocator
+=================== ======================================= ===============================================================
+mispredict          rd := start, the packet is requested    ends the connection, refunds the permit issued in the previous
+                    again non-speculatively                 cycle, sends one KILL phit on the output VC if any permit was
+                                                            used
+withdrawn grant     nothing more                            ends the connection
+upstream KILL,      discards the youngest packet of the VC  as for a mispredict
+bad H1, stray       (no replay)
+=================== ======================================= ===============================================================
+
+A permit for the killed packet that arrives in the kill cycle is ignored.
+The allocator clears that permit's slice select, so reading it would also
+be harmless, and ignoring it saves a memory read.
+
+To discard the youngest packet the partition first rewinds if the packet
+is the speculation, then sets wr to the packet's first phit or to rd,
+whichever is later. The entries between the new and the old wr are
+returned at once, and so is each later phit of the packet that still
+arrives (up to its tail or a KILL). A bad H1 that carries the tail starts
+no such discard.
+
+Some events meet in one cycle:
+
+* A mispredict, a kill for a withdrawn grant and a drop of a connected
+  packet on another VC can fall in the same cycle. The compare goes first,
+  the withdrawn grant next, and the arriving phit waits one cycle in the
+  receive FIFO output register. The receive FIFO drains 12.5% faster than
+  the link fills it, so the stall costs no rate.
+* A confirm and a drop of the same packet can fall in the same cycle
+  (upstream KILL or bad H1 in the cycle the route matches). The kill wins
+  and no confirm is sent.
+* A kill for a withdrawn grant that finds the kill port busy waits, and
+  the partition keeps the withdrawn VC until it has been sent.
+
+Upstream of an output, the downstream router discards a fragment at the
+KILL phit and returns its credits. At the NIC the ejection buffer commits a
+packet at its tail, and a KILL rewinds the write pointer to the packet's
+first phit, so killed fragments never reach the NIC.
+
+Credit flow control and resynchronization
+------------------------------------------
+
+In normal operation a receiver returns a credit for each entry that it
+frees, in RETURN messages that carry a batch count per VC. The transmitter
+adds RETURNs to its counters and grants a packet only with credits for its
+whole length.
+
+A credit exchange brings a transmitter's counters back to the receiver's
+free space after a reset or a lost credit message. A one-way marker cannot
+do this, because a marker sent while the neighbour is in reset is lost and
+a marker races phits in flight. The transmitter has four states:
+
+========== ===================================================================================================
+State      Behaviour
+========== ===================================================================================================
+RUN        normal. RETURNs are counted. A WANT, a bit error, a reset event or an answer header starts HOLD
+HOLD       ``sa_hold`` is 1. The allocator turns connections that have used permits into discards, so the rest of
+           a cut packet is read and dropped at the slice. When ``sa_drained`` is 1 and the ``xb_in`` pipeline is
+           empty, SEND follows
+SEND       RESYNC_REQ with the current tag is written into the transmit FIFO behind the last data phit, then WAIT
+WAIT       RETURNs are ignored. A header with the current tag followed by one ANSWER per VC, VC 0 first and with
+           nothing between them, sets the counters and returns to RUN. Without such an answer within 512 core
+           cycles, or on another trigger, the request is sent again
+========== ===================================================================================================
+
+The tag is one bit. It flips when an exchange starts from RUN and stays
+the same when a request is repeated. After a core reset the tag is 0 and
+the transmitter ignores the first 16 answer headers it receives. At most
+11 requests can wait between its transmit FIFO and the neighbour's
+receiver (the 8-entry receive FIFO, its output register and two link
+registers), and at most three headers can wait between the neighbour's
+8-entry credit FIFO and this receive FIFO. Sixteen covers both.
+
+The receiver enters WANT on each reset event of its partition. In WANT it
+sends a WANT message every 64 core cycles and drops all data phits. A
+RESYNC_REQ, in any state, makes it discard the incomplete packet of each
+VC (with a kill if connected), push the header and one ANSWER per VC back
+to back, and leave WANT. Each ANSWER reports the VC's free entries minus
+its pending returns, and the pending returns are sent afterwards as
+ordinary RETURNs.
+
+The exchange relies on the link's channels being FIFOs, so that a request
+arrives behind all phits sent before it, and an answer arrives behind
+all RETURNs pushed before it. Why each rule is needed is shown by the link
+model below.
+
+NIC port
+--------
+
+The NIC port moves one phit per core cycle each way in two traffic classes.
+Each direction has one registered ready per class, and a side offers class
+c in a cycle only if ready[c] was 1 in the cycle before. A stalled request
+stream therefore never blocks responses. The router keeps
+``nic_inj_ready[c]`` high only while two more phits of class c fit, and
+samples ``nic_ej_ready`` into a register.
+
+Injection has one 128-phit buffer per class. A packet is requested when its
+tail is in (store and forward), is routed from its H1 with ``COORD`` and is
+never speculative. Ejection has one buffer per class. A packet becomes
+visible to the NIC only when its tail is written, and a KILL rewinds the
+write pointer to its first phit. The credits of output 8 are the free
+entries of the ejection buffers.
+
+Configuration packets
+---------------------
+
+A packet of type 1 addressed to this router is a configuration packet. The
+decoder takes it from the ejection buffer, and it is not offered to the
+NIC. Each payload phit is one register write, with the address in bits
+[47:40] and the data in bits [31:0]. A phit with its error flag set is not
+applied, and writes to other addresses are ignored. A write takes effect
+from the next cycle, and each packet's route uses one value of each
+register. The registers are listed in the interface document.
+
+Model checking
+--------------
+
+The credit exchange and the kill and replay rules were model-checked with
+rumur before the RTL was written. ``make model`` runs both models with four
+threads and a limit of five minutes each.
+
+============ =========================================================================== ============ ========= =========
+Model        Size                                                                        States       Time      Result
+============ =========================================================================== ============ ========= =========
+link.m       one direction of one link, 2 VCs of 2 entries, 2-phit packets, 3-slot       4,287,056    186 s     pass
+             channels, every reset of both ends and bit errors at any time
+pipeline.m   one input partition and the allocator, VC 0 with every feature, VC 1 with   1,370,560    86 s      pass
+             non-speculative 3-phit packets, 4 entries per VC, 2 outputs of 3 credits
+============ =========================================================================== ============ ========= =========
+
+The link model checks that no buffer overflows, that credits equal the
+free space whenever the link is quiet, that no fragment is forwarded
+without its KILL and no head joins an open packet, and that each message
+is expected in the state that receives it. From each reachable state it
+also runs a fault-free recovery made of ordinary steps and requires the
+link back in service with all credits, which shows that the link always
+returns once resets and errors stop. The two directions of a link share
+only resets and bit errors, so one direction is modelled and those events
+hit it at any time. A reset is one step that empties any part of the FIFO
+path, which covers a reset held for any time under the asynchronous model.
+WANT is repeated only while none is in flight.
+
+The pipeline model runs cycle by cycle with the tables, pointers,
+connections, permits and slice selects above. It checks that no permit
+reads beyond wr or reads another packet's phit, that no entry is freed
+before its packet is confirmed, that each packet reaches its own output
+whole, once and in order, that no fragment lacks its KILL, and that input
+and output credits equal the entries in use. A liveness property (the
+pipeline always empties) passed in a separate run of 500 s, which is too
+long for ``make model``. The model leaves out strays, malformed routes,
+bad H0, the hold and the transmit FIFO slots, and it gives VC 1 no
+speculation to stay within five minutes. The hold is covered by the link
+model.
+
+The models found the following, and each row is covered by a bench test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 64 30
+
+   * - Case
+     - Counterexample against the first rules
+     - Rule that closes it
+   * - L1
+     - A request is repeated after the time-out. The first answer puts the
+       transmitter in RUN and it sends a head, and the late second answer
+       overwrites the counters
+     - ANSWERs are used only in WAIT
+   * - L2
+     - A KILL with a bit error is ignored, and the next head joins the open
+       fragment
+     - an errored control phit with tail set is taken as KILL
+   * - L3
+     - An answer to a repeated request completes the next exchange,
+       although it predates a phit sent in between
+     - the 1-bit tag and the answer header
+   * - L4
+     - A core reset returns the tag to 0, and an answer from before the
+       reset matches
+     - 16 headers are ignored after a core reset
+   * - L5
+     - An answer that absorbs the pending returns is ignored in RUN, and
+       those credits are lost
+     - the answer reports free entries minus pending returns
+   * - L6
+     - A core reset of the receiver loses pending returns, and a repeated
+       request still in flight takes it out of WANT while the transmitter
+       runs
+     - an answer header in RUN starts a new exchange
+   * - P1
+     - A mispredict and a drop on another VC need the single kill port in
+       one cycle
+     - priority of the compare, and the arriving phit waits
+   * - P2
+     - A confirm and a drop of the same packet fall in one cycle
+     - the kill wins
+
+Mutations of the pipeline model confirm the other rules. Without the held
+last permit a mispredict finds no connection after the tail has gone to
+the predicted port. Without the refund the output credits drift. With free
+passing start an entry of a speculation is freed, and without subtracting
+the previous permit from ``sa_avail`` a permit reads beyond wr.
+
+Two choices were made where the models allowed either. RETURNs for phits
+dropped in WANT are not sent, because the answer covers them. An answer
+header carries the tag in its count field (96 + tag) rather than in an
+ANSWER, because an ANSWER needs all 65 values of its count.
