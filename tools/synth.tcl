@@ -43,8 +43,9 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 set scan_en_free 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-synthesize -effort high
+# Build, keeping the inner stages and the hints that eqcheck follows
+synthesize -effort high -stages $out/stages
+write_hints $out/hints
 report_results
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
