@@ -9,22 +9,27 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
-.PHONY: synth-port floorplan-port place-port synth-top floorplan-top place-top sweep timing pictures
+.PHONY: synth-port floorplan-port place-port check-port abstract-port synth-top floorplan-top \
+    place-top sweep timing pictures ci-flow FORCE
 .DEFAULT_GOAL := place-top
 
-# ASAP7 views for synthesis and layout, slow corner
+# ASAP7 views for synthesis and layout. Each corner has its own date stamps
+# in the file names.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 VT_FLAVOURS := RVT LVT SLVT
-SLOW_CELL_LIBS := $(foreach vt,$(VT_FLAVOURS), \
-    $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+cell_libs = $(foreach vt,$(VT_FLAVOURS), \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_CELL_LIBS := $(call cell_libs,SS)
 CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 PORT_MACROS := fakeregfile_64x64 fakeram7_256x32
 TOP_MACROS := fakeregfile_128x64
+macro_libs = $(foreach macro,$(1),$(ASAP7)/lib/NLDM/$(macro).lib)
+macro_lefs = $(foreach macro,$(1),$(ASAP7)/lef/$(macro).lef)
 
 # Cells kept out of synthesis and repair: the platform's small cells, scan
 # flip-flops until the swap, latches, and the Q-output flip-flops, which have
@@ -35,9 +40,16 @@ LAYOUT_DONT_USE := $(SYNTH_DONT_USE) ICG*
 
 # RTL, package first
 PACKAGE := rtl/common/rtr_pkg.sv
-COMMON_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(wildcard rtl/common/*.sv))
-PORT_RTL := $(COMMON_RTL) $(wildcard rtl/port/*.sv)
-TOP_RTL := $(PORT_RTL) $(wildcard rtl/top/*.sv)
+COMMON_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv)))
+PORT_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/port/*.sv))
+TOP_RTL := $(PORT_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Each stage reruns when the content of its sources or settings changes, not
+# their dates, because a fresh checkout dates every file anew. The stamp of a
+# stage lists the hashes and is rewritten only when they differ. Products of
+# earlier stages, which stay in build/, count by date as usual.
+STAMP := python3 flow/common/stamp.py
+FORCE:
 
 # Synthesis of one level: top, folder, constraints, sources, defines, black
 # boxes, kit macros, then Liberty and LEF views of hardened blocks
@@ -46,21 +58,29 @@ define synthesize
 	@echo "synthesis: $(1) in $(2)"
 	@SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(PROJECT_ROOT)/$(3) \
 	SYNTH_FILES="$(4)" SYNTH_DEFINES="$(5)" SYNTH_BLACKBOXES="$(6)" \
-	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(foreach macro,$(7),$(ASAP7)/lib/NLDM/$(macro).lib) $(8)" \
-	SYNTH_LEFS="$(CELL_LEFS) $(foreach macro,$(7),$(ASAP7)/lef/$(macro).lef) $(9)" \
+	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(7)) $(8)" \
+	SYNTH_LEFS="$(CELL_LEFS) $(call macro_lefs,$(7)) $(9)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
-	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) > $(2)/synth.log 2>&1
+	SYNTH_THREADS=$(THREADS) $(SYNTHESIZE) > $(2)/synth.log 2>&1 || (tail -n 20 $(2)/synth.log; false)
 	@tail -n 12 $(2)/synth.log
 endef
 
-# Layout stages run by the OpenROAD flow scripts, in the level's own folder.
-# Synthesis replaces the flow's first step, so its results count as made.
+# Hand a synthesized netlist to the layout flow, which sources the functional
+# constraints with scan enable free: work folder, level
+define hand_over
+	@mkdir -p $(1)/results/asap7/$(2)/base
+	printf 'set scan_en_free 1\nsource $(PROJECT_ROOT)/constraints/$(2)/func.sdc\n' > $(1)/synth/layout.sdc
+	cp $(1)/synth/$(2).v $(1)/results/asap7/$(2)/base/1_2_yosys.v
+	cp $(1)/synth/layout.sdc $(1)/results/asap7/$(2)/base/1_2_yosys.sdc
+endef
+
+# Stages of OpenROAD-flow-scripts in a work folder: folder, level, targets.
+# Only the flow's do- targets are called, which run their step whatever the
+# dates, so that the stamps alone decide what reruns.
 define layout
-	$(MAKE) --no-print-directory -C $(BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
-	    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	    NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-	    -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v \
-	    -o $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc $(2)
+	$(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(2)/config.mk WORK_HOME=$(1) \
+	    NUM_CORES=$(THREADS) OPENROAD_EXE=$(ROUTER) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(3)
 endef
 
 # Write the DEF of a stage database, and keep a copy under the stage's name
@@ -71,47 +91,72 @@ define stage_def
 	cp $(basename $(3)).def $(BUILD)/$(1)/$(2)/$(1).def
 endef
 
-# Hand a synthesized netlist to the layout flow, which sources the functional
-# constraints with scan enable free, and clear the stages behind it
-define hand_over
-	@mkdir -p $(BUILD)/$(1)/results/asap7/$(1)/base
-	printf 'set scan_en_free 1\nsource $(PROJECT_ROOT)/constraints/$(1)/func.sdc\n' > $(BUILD)/$(1)/synth/layout.sdc
-	cp $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
-	cp $(BUILD)/$(1)/synth/layout.sdc $(BUILD)/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc
-	rm -f $(BUILD)/$(1)/results/asap7/$(1)/base/[1-6]_[a-z0-9]*.odb $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.done
-endef
-
 # Port partition
 PORT := $(BUILD)/rtr_port
 PORT_RESULTS := $(PORT)/results/asap7/rtr_port/base
+PORT_LEFS := $(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS))
+
+# Cell area grows from synthesis to placement by the scan swap, the taps and
+# the repair. The factor was measured on run port-05 and is derived in the
+# floorplan document.
+PORT_GROWTH := 1.20
 
 synth-port: $(PORT)/synth/rtr_port.v
-$(PORT)/synth/rtr_port.v: $(PORT_RTL) constraints/rtr_port/func.sdc tools/synth.tcl
+$(PORT)/stamps/synth: FORCE
+	@$(STAMP) $@ $(PORT_RTL) constraints/rtr_port/func.sdc tools/synth.tcl tools/tools.mk -- \
+	    "$(SYNTH_DONT_USE)" "$(SLOW_CELL_LIBS)" "$(PORT_MACROS)"
+$(PORT)/synth/rtr_port.v: $(PORT)/stamps/synth
 	$(call synthesize,rtr_port,$(PORT)/synth,constraints/rtr_port/func.sdc,$(PORT_RTL),,,$(PORT_MACROS))
-	$(call hand_over,rtr_port)
+	$(call hand_over,$(PORT),rtr_port)
 
 floorplan-port: $(PORT)/floorplan.done
-$(PORT)/floorplan.mk: $(PORT)/synth/rtr_port.v flow/floorplan/partition.py
-	python3 flow/floorplan/partition.py --netlist $< --out $@ \
-	    $(foreach lef,$(CELL_LEFS) $(foreach macro,$(PORT_MACROS),$(ASAP7)/lef/$(macro).lef),--lef $(lef))
-$(PORT)/floorplan.done: $(PORT)/synth/rtr_port.v $(PORT)/floorplan.mk flow/rtr_port/config.mk $(wildcard flow/rtr_port/*.tcl) flow/scan/swap.tcl
-	$(call layout,rtr_port,clean_floorplan)
-	$(call layout,rtr_port,floorplan)
+$(PORT)/stamps/floorplan: FORCE
+	@$(STAMP) $@ flow/floorplan/partition.py flow/floorplan/footprint.py flow/rtr_port/config.mk \
+	    flow/rtr_port/floorplan.tcl flow/rtr_port/macros.tcl flow/rtr_port/pdn.tcl flow/rtr_port/pins.tcl \
+	    flow/scan/swap.tcl flow/common/write_def.tcl -- "$(LAYOUT_DONT_USE)" "growth $(PORT_GROWTH)"
+$(PORT)/floorplan.done: $(PORT)/synth/rtr_port.v $(PORT)/stamps/floorplan
+	python3 flow/floorplan/partition.py --netlist $< --growth $(PORT_GROWTH) --out $(PORT)/floorplan.mk \
+	    $(foreach lef,$(PORT_LEFS),--lef $(lef))
+	$(call layout,$(PORT),rtr_port,clean_floorplan do-1_synth do-floorplan)
 	$(call stage_def,rtr_port,floorplan,$(PORT_RESULTS)/2_floorplan.odb)
 	touch $@
 
-place-port: $(PORT)/abstract/rtr_port.lef
-$(PORT)/place.done: $(PORT)/floorplan.done flow/scan/stitch.tcl flow/common/place_repair.tcl
-	$(call layout,rtr_port,clean_place)
-	$(call layout,rtr_port,place)
+place-port: $(PORT)/place.done
+$(PORT)/stamps/place: FORCE
+	@$(STAMP) $@ flow/rtr_port/config.mk flow/scan/stitch.tcl flow/common/place_repair.tcl -- \
+	    "$(LAYOUT_DONT_USE)"
+$(PORT)/place.done: $(PORT)/floorplan.done $(PORT)/stamps/place
+	$(call layout,$(PORT),rtr_port,clean_place do-place)
 	$(call stage_def,rtr_port,place,$(PORT_RESULTS)/3_place.odb)
 	touch $@
 
-# Early abstract of the placed partition, for the top
-$(PORT)/abstract/rtr_port.lef: $(PORT)/place.done flow/rtr_port/abstract.tcl
-	ABSTRACT_ODB=$(PORT_RESULTS)/3_place.odb ABSTRACT_DIR=$(PORT)/abstract PLATFORM_DIR=$(ASAP7) \
-	ABSTRACT_LIBS="$(SLOW_CELL_LIBS) $(foreach macro,$(PORT_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)" \
-	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/rtr_port/abstract.tcl
+# Floorplan and scan targets of a placed partition, each also shown to fail
+# on a damaged copy
+PORT_CHECK := python3 flow/checks/floorplan_check.py --self-test --settings flow/rtr_port/config.mk \
+    $(foreach lef,$(PORT_LEFS),--lef $(lef)) $(foreach macro,$(PORT_MACROS),--macro $(macro)) \
+    --macro-count 5 --util-min 52 --util-max 56 --chains 4 --min-layer M2 --max-layer M6
+
+check-port: $(PORT)/place.done
+	$(PORT_CHECK) --def $(PORT)/place/rtr_port.def --settings $(PORT)/floorplan.mk
+
+# Early abstract of the placed partition for the top: its LEF and a timing
+# view for each corner, each written in a session of its own so that no
+# corner borrows another's clock-to-output times
+define abstract_view
+	@ABSTRACT_ODB=$(PORT_RESULTS)/3_place.odb ABSTRACT_DIR=$(PORT)/abstract ABSTRACT_CORNER=$(1) \
+	ABSTRACT_LIBS="$(call cell_libs,$(2)) $(call macro_libs,$(PORT_MACROS))" PLATFORM_DIR=$(ASAP7) \
+	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/rtr_port/abstract.tcl > $(PORT)/abstract/$(1).log 2>&1
+	@tail -n 1 $(PORT)/abstract/$(1).log
+endef
+
+abstract-port: $(PORT)/abstract/rtr_port.lef
+$(PORT)/stamps/abstract: FORCE
+	@$(STAMP) $@ flow/rtr_port/abstract.tcl constraints/rtr_port/func.sdc
+$(PORT)/abstract/rtr_port.lef: $(PORT)/place.done $(PORT)/stamps/abstract
+	@mkdir -p $(PORT)/abstract
+	$(call abstract_view,slow,SS)
+	$(call abstract_view,typical,TT)
+	$(call abstract_view,fast,FF)
 
 # Router top, with the partitions as their abstract
 TOP := $(BUILD)/pornic_rtr
@@ -119,36 +164,48 @@ TOP_RESULTS := $(TOP)/results/asap7/pornic_rtr/base
 PARTITION_VIEWS := $(PORT)/abstract/rtr_port_slow.lib
 
 synth-top: $(TOP)/synth/pornic_rtr.v
-$(TOP)/synth/pornic_rtr.v: $(TOP_RTL) constraints/pornic_rtr/func.sdc tools/synth.tcl $(PORT)/abstract/rtr_port.lef
+$(TOP)/stamps/synth: FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/pornic_rtr/func.sdc tools/synth.tcl tools/tools.mk -- \
+	    "$(SYNTH_DONT_USE)" "$(SLOW_CELL_LIBS)" "$(TOP_MACROS)"
+$(TOP)/synth/pornic_rtr.v: $(TOP)/stamps/synth $(PORT)/abstract/rtr_port.lef
 	$(call synthesize,pornic_rtr,$(TOP)/synth,constraints/pornic_rtr/func.sdc,$(TOP_RTL),,rtr_port,$(TOP_MACROS),$(PARTITION_VIEWS),$(PORT)/abstract/rtr_port.lef)
-	$(call hand_over,pornic_rtr)
+	$(call hand_over,$(TOP),pornic_rtr)
 
 floorplan-top: $(TOP)/floorplan.done
-$(TOP)/floorplan.mk: $(PORT)/abstract/rtr_port.lef flow/floorplan/top.py
-	python3 flow/floorplan/top.py --partition-lef $< --nic-lef $(ASAP7)/lef/fakeregfile_128x64.lef --out $@
-$(TOP)/floorplan.done: $(TOP)/synth/pornic_rtr.v $(TOP)/floorplan.mk flow/pornic_rtr/config.mk $(wildcard flow/pornic_rtr/*.tcl) flow/scan/swap.tcl
-	$(call layout,pornic_rtr,clean_floorplan)
-	$(call layout,pornic_rtr,floorplan)
+$(TOP)/stamps/floorplan: FORCE
+	@$(STAMP) $@ flow/floorplan/top.py flow/floorplan/footprint.py flow/pornic_rtr/config.mk \
+	    flow/pornic_rtr/macros.tcl flow/pornic_rtr/pdn.tcl flow/pornic_rtr/pins.tcl \
+	    flow/scan/swap.tcl flow/common/write_def.tcl -- "$(LAYOUT_DONT_USE)"
+$(TOP)/floorplan.done: $(TOP)/synth/pornic_rtr.v $(PORT)/abstract/rtr_port.lef $(TOP)/stamps/floorplan
+	python3 flow/floorplan/top.py --partition-lef $(PORT)/abstract/rtr_port.lef \
+	    --nic-lef $(ASAP7)/lef/fakeregfile_128x64.lef --out $(TOP)/floorplan.mk
+	$(call layout,$(TOP),pornic_rtr,clean_floorplan do-1_synth do-floorplan)
 	$(call stage_def,pornic_rtr,floorplan,$(TOP_RESULTS)/2_floorplan.odb)
 	touch $@
 
 place-top: $(TOP)/place.done
-$(TOP)/place.done: $(TOP)/floorplan.done flow/scan/stitch.tcl flow/common/place_repair.tcl
-	$(call layout,pornic_rtr,clean_place)
-	$(call layout,pornic_rtr,place)
+$(TOP)/stamps/place: FORCE
+	@$(STAMP) $@ flow/pornic_rtr/config.mk flow/scan/stitch.tcl flow/common/place_repair.tcl -- \
+	    "$(LAYOUT_DONT_USE)"
+$(TOP)/place.done: $(TOP)/floorplan.done $(TOP)/stamps/place
+	$(call layout,$(TOP),pornic_rtr,clean_place do-place)
 	$(call stage_def,pornic_rtr,place,$(TOP_RESULTS)/3_place.odb)
 	touch $@
 
 # Numbers of cells against the VC count, and of the top
 SWEEP := $(BUILD)/synth_sweep
 sweep: $(SWEEP)/counts.txt
-$(SWEEP)/counts.txt: $(PORT_RTL) $(TOP_RTL) constraints/rtr_port/func.sdc constraints/pornic_rtr/func.sdc tools/synth.tcl
+$(SWEEP)/stamps/sweep: FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/rtr_port/func.sdc constraints/pornic_rtr/func.sdc \
+	    tools/synth.tcl tools/tools.mk flow/floorplan/cell_count.py flow/floorplan/footprint.py -- \
+	    "$(SYNTH_DONT_USE)" "$(SLOW_CELL_LIBS)"
+$(SWEEP)/counts.txt: $(SWEEP)/stamps/sweep
 	$(call synthesize,rtr_port,$(SWEEP)/vcs4,constraints/rtr_port/func.sdc,$(PORT_RTL),RTR_NUM_VCS=4,,$(PORT_MACROS))
 	$(call synthesize,rtr_port,$(SWEEP)/vcs5,constraints/rtr_port/func.sdc,$(PORT_RTL),RTR_NUM_VCS=5,,$(PORT_MACROS))
 	$(call synthesize,rtr_port,$(SWEEP)/vcs6,constraints/rtr_port/func.sdc,$(PORT_RTL),RTR_NUM_VCS=6,,$(PORT_MACROS))
 	$(call synthesize,pornic_rtr,$(SWEEP)/top,constraints/pornic_rtr/func.sdc,$(TOP_RTL),,rtr_port,$(TOP_MACROS))
 	python3 flow/floorplan/cell_count.py \
-	    $(foreach lef,$(CELL_LEFS) $(foreach macro,$(PORT_MACROS) $(TOP_MACROS),$(ASAP7)/lef/$(macro).lef),--lef $(lef)) \
+	    $(foreach lef,$(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS) $(TOP_MACROS)),--lef $(lef)) \
 	    --label vcs4 --label vcs5 --label vcs6 --label top \
 	    $(SWEEP)/vcs4/rtr_port.v $(SWEEP)/vcs5/rtr_port.v $(SWEEP)/vcs6/rtr_port.v $(SWEEP)/top/pornic_rtr.v | tee $@
 
@@ -157,18 +214,49 @@ timing: $(PORT)/place.done $(TOP)/place.done
 	@mkdir -p $(PORT)/checks $(TOP)/checks
 	TIMING_ODB=$(PORT_RESULTS)/3_place.odb TIMING_SDC=$(PROJECT_ROOT)/constraints/rtr_port/func.sdc \
 	TIMING_OUT=$(PORT)/checks/place_func.rpt PLATFORM_DIR=$(ASAP7) \
-	TIMING_LIBS="$(SLOW_CELL_LIBS) $(foreach macro,$(PORT_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)" \
+	TIMING_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(PORT_MACROS))" \
 	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/common/timing.tcl
 	TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(PROJECT_ROOT)/constraints/pornic_rtr/func.sdc \
 	TIMING_OUT=$(TOP)/checks/place_func.rpt PLATFORM_DIR=$(ASAP7) \
-	TIMING_LIBS="$(SLOW_CELL_LIBS) $(foreach macro,$(TOP_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib) $(PARTITION_VIEWS)" \
+	TIMING_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(PARTITION_VIEWS)" \
 	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/common/timing.tcl
 	@head -n 3 $(PORT)/checks/place_func.rpt $(TOP)/checks/place_func.rpt
 
 # Pictures of both placed levels, drawn by OpenROAD from the DEF
-PICTURE_LEFS := $(CELL_LEFS) $(foreach macro,$(PORT_MACROS) $(TOP_MACROS),$(ASAP7)/lef/$(macro).lef)
+PICTURE_LEFS := $(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS) $(TOP_MACROS))
 pictures: $(PORT)/place.done $(TOP)/place.done
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(PORT_RESULTS)/3_place.def \
 	PICTURE_PNG=$(PORT)/place.png PICTURE_RESOLUTION=0.1 openroad -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(PORT)/abstract/rtr_port.lef" PICTURE_DEF=$(TOP_RESULTS)/3_place.def \
 	PICTURE_PNG=$(TOP)/place.png PICTURE_RESOLUTION=0.4 openroad -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
+
+# CI flow of the partition: synthesis, floorplan, scan swap, global placement
+# and stitching in a clean folder, then the checks of the placed database,
+# the equivalence of its netlist with the RTL and the floorplan check
+CI := $(BUILD)/ci
+CI_RESULTS := $(CI)/results/asap7/rtr_port/base
+ci-flow:
+	rm -rf $(CI)
+	@mkdir -p $(CI)
+	$(call synthesize,rtr_port,$(CI)/synth,constraints/rtr_port/func.sdc,$(PORT_RTL),,,$(PORT_MACROS))
+	$(call hand_over,$(CI),rtr_port)
+	python3 flow/floorplan/partition.py --netlist $(CI)/synth/rtr_port.v --growth $(PORT_GROWTH) \
+	    --out $(CI)/floorplan.mk $(foreach lef,$(PORT_LEFS),--lef $(lef))
+	$(call layout,$(CI),rtr_port,do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_DEF=$(CI)/rtr_port.def CHECK_NETLIST=$(CI)/rtr_port.v \
+	CHECK_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(PORT_MACROS))" \
+	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/ci/layout.tcl > $(CI)/layout_check.log 2>&1 \
+	    || { tail -n 12 $(CI)/layout_check.log; exit 1; }
+	@grep "^ci:" $(CI)/layout_check.log
+	for mode in func shift; do \
+	    CHECK_ODB=$(CI_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(PROJECT_ROOT)/constraints/rtr_port/$$mode.sdc \
+	    CHECK_REPORT=$(CI)/unconstrained_$$mode.txt CHECK_LIBS="$(SLOW_CELL_LIBS) $(call macro_libs,$(PORT_MACROS))" \
+	        $(ROUTER_RUN) $(PROJECT_ROOT)/flow/ci/constraints.tcl > $(CI)/constraints_$$mode.log 2>&1 \
+	        || { tail -n 20 $(CI)/constraints_$$mode.log; exit 1; }; \
+	    tail -n 2 $(CI)/constraints_$$mode.log; \
+	    if grep -E "$(ROUTER_UNMATCHED)" $(CI)/constraints_$$mode.log; then \
+	        echo "ci: FAIL constraints/rtr_port/$$mode.sdc names objects that do not exist"; exit 1; fi; \
+	done
+	$(call equivalence,$(CI),rtr_port,$(PORT_RTL),$(PORT_MACROS))
+	$(PORT_CHECK) --def $(CI)/rtr_port.def --settings $(CI)/floorplan.mk
+	@echo "ci: flow PASS"

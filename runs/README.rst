@@ -21,6 +21,14 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 `port-04`_   rtr_port   placement   0.0       0.0        22.1      0.099     n/a   2,954 cells, 60.2%
 `top-03`_    pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   4,527 cells
 `top-03`_    pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   4,510 cells
+`port-05`_   rtr_port   placement   0.0       0.0        n/a       0.099     n/a   3,042 cells, 55.0%
+`port-06`_   rtr_port   placement   0.0       0.0        22.1      0.100     n/a   3,034 cells, 53.5%
+`top-04`_    pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   not kept
+`top-04`_    pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   not kept
+`top-05`_    pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   4,886 cells
+`early-01`_  pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a
+`ci-01`_     rtr_port   global      n/a       n/a        n/a       0.099     n/a   3,027 cells, 53.4%
+             (CI)       placement
 ============ ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
@@ -31,3 +39,9 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 .. _top-02: top-02.rst
 .. _port-04: port-04.rst
 .. _top-03: top-03.rst
+.. _port-05: port-05.rst
+.. _port-06: port-06.rst
+.. _top-04: top-04.rst
+.. _top-05: top-05.rst
+.. _early-01: early-01.rst
+.. _ci-01: ci-01.rst

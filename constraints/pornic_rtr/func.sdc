@@ -22,10 +22,21 @@ foreach link $links {
 # Select the functional clock at every clock multiplexer.
 set_case_analysis 0 [get_ports scan_mode]
 
+# Hold the scan clock low. The partition's timing view has arcs from its
+# scan_clk pin as well, and cannot see its own clock multiplexers.
+set_case_analysis 0 [get_ports scan_clk]
+
 # Hold scan enable low at sign-off. The layout flow sets scan_en_free, so that
 # the scan inputs of the flip-flops are timed and repaired for hold as well.
 if {![info exists scan_en_free]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Give scan enable four core cycles in the flow, about one scan clock
+    # period, to registers of every clock. It changes only between shift and
+    # capture, and the partitions' own budget of one core cycle, or of the
+    # crossing bound on the link clocks, leaves no time for the 400 um to the
+    # east column.
+    set_max_delay [expr {4 * $core_period}] -from [get_ports scan_en]
 }
 
 # On-chip variation

@@ -11,6 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # Select the scan clock at every clock multiplexer.
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold the functional clocks low. The partition's timing view has arcs from
+# their pins as well, and cannot see its own clock multiplexers.
+set_case_analysis 0 [get_ports {core_clk *_rx_clk *_tx_clk}]
+
 # Hold scan enable high, so every chain shifts and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 

@@ -57,5 +57,9 @@ def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 3)
 
 
+def snap_nearest(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
 def snap_down(value, grid):
     return round(math.floor(value / grid + 1e-9) * grid, 3)

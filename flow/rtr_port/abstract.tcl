@@ -6,14 +6,31 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_ODB)
 
 # Read the functional constraints without port drivers, which would count in
-# every arc of the model
+# every arc of the model, and with scan enable free, so that the scan inputs
+# keep their arcs
 set abstract_view 1
+set scan_en_free 1
 read_sdc $::env(PROJECT_ROOT)/constraints/rtr_port/func.sdc
+
+# Time the shift mode in the same view. The clock multiplexers are left free
+# and the scan clock joins the functional clocks, so every register gets arcs
+# from both its functional clock pin and scan_clk. The two never run at once.
+unset_case_analysis [get_ports scan_mode]
+create_clock -name scan_clk -period 4000.0 [get_ports scan_clk]
+set_clock_groups -physically_exclusive -group scan_clk -group {core_clk rx_clk tx_clk}
+
+# Write the arcs without the cell and net derates, which the top applies to
+# the partition as to any cell. The memories keep their extra derate, because
+# the top cannot see that they have a typical view only.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Write the slow-corner timing view and the LEF abstract
+# Write the timing view of this corner and the LEF abstract
+set corner $::env(ABSTRACT_CORNER)
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name rtr_port_slow $::env(ABSTRACT_DIR)/rtr_port_slow.lib
+write_timing_model -library_name rtr_port_$corner $::env(ABSTRACT_DIR)/rtr_port_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/rtr_port.lef
-puts "abstract: rtr_port.lef and rtr_port_slow.lib from [file tail $::env(ABSTRACT_ODB)]"
+puts "abstract: rtr_port.lef and rtr_port_$corner.lib from [file tail $::env(ABSTRACT_ODB)]"

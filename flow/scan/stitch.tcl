@@ -153,3 +153,6 @@ dict for {number flops} $chains {
     puts "scan: chain $number links [llength $flops] flip-flops"
 }
 close $report
+
+# Join the new port buffers to the supplies
+global_connect
