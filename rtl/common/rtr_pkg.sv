@@ -48,6 +48,11 @@ package rtr_pkg;
   localparam int RESYNC_TIMEOUT = 512;
   localparam int WANT_INTERVAL = 64;
 
+  // Credit exchange
+  localparam int RESYNC_TAG_BIT = 59;
+  localparam int ANSWER_HEADER_BASE = 96;
+  localparam int STALE_HEADERS = 16;
+
   // Link cycle vector covered by the CRC
   localparam int CRC_MSG_W = 1 + VCW + 1 + 1 + PHIT_W + 1 + VCW + 1 + COUNT_W;
 

@@ -7,6 +7,7 @@ module rtr_in_credit
   input  logic                            rst_n,
   input  logic                            want,
   input  logic                            answer_start,
+  input  logic                            answer_tag,
   input  logic [NUM_VCS-1:0]              spent,
   input  logic [NUM_VCS-1:0][COUNT_W-1:0] used,
   input  logic [NUM_VCS-1:0][COUNT_W-1:0] credit_inc,
@@ -36,13 +37,17 @@ module rtr_in_credit
 
   logic [NUM_VCS-1:0][COUNT_W-1:0] owed;
   logic [NUM_VCS-1:0][COUNT_W-1:0] upstream;
+  logic                            header_pending;
+  logic                            header_tag;
   logic [NUM_VCS-1:0]              answer_pending;
   logic                            want_pending;
   logic [TIMER_W-1:0]              want_timer;
   logic [VCW-1:0]                  turn;
 
   logic                            slot_open;
+  logic                            header_go;
   logic                            answer_go;
+  logic                            answering;
   logic                            want_go;
   logic                            return_go;
   logic [VCW-1:0]                  answer_vc;
@@ -51,12 +56,14 @@ module rtr_in_credit
   logic [NUM_VCS-1:0]              upper;
 
   // Choose the next message
-  // Answers go first, because the upstream transmitter holds its link until it
-  // has all of them.
+  // The header and the answers go first and back to back, because the upstream
+  // transmitter takes only an unbroken batch and holds its link until then.
   assign slot_open = !cq_valid || cq_ready;
+  assign answering = header_pending || (|answer_pending);
   assign answer_vc = lowest_index(answer_pending);
-  assign answer_go = slot_open && (|answer_pending);
-  assign want_go   = slot_open && !(|answer_pending) && want_pending;
+  assign header_go = slot_open && header_pending;
+  assign answer_go = slot_open && !header_pending && (|answer_pending);
+  assign want_go   = slot_open && !answering && want_pending;
 
   always_comb begin
     for (int v = 0; v < NUM_VCS; v++) begin
@@ -66,7 +73,7 @@ module rtr_in_credit
   end
 
   assign return_vc = (|upper) ? lowest_index(upper) : lowest_index(owing);
-  assign return_go = slot_open && !(|answer_pending) && !want_pending && (|owing);
+  assign return_go = slot_open && !answering && !want_pending && (|owing);
 
   // Count credits not yet sent
   // An answer leaves them owed, and they follow as returns. The upstream may
@@ -86,17 +93,30 @@ module rtr_in_credit
     end
   end
 
-  // Queue one answer per VC after a resynchronization request
-  // A repeated request restarts the answers from VC 0.
+  // Queue a header and one answer per VC after a resynchronization request
+  // A repeated request restarts the batch from its header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      header_pending <= 1'b0;
       answer_pending <= '0;
     end else if (answer_start) begin
+      header_pending <= 1'b1;
       answer_pending <= '1;
     end else if (want) begin
+      header_pending <= 1'b0;
       answer_pending <= '0;
+    end else if (header_go) begin
+      header_pending <= 1'b0;
     end else if (answer_go) begin
       answer_pending[answer_vc] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_tag <= 1'b0;
+    end else if (answer_start) begin
+      header_tag <= answer_tag;
     end
   end
 
@@ -149,8 +169,12 @@ module rtr_in_credit
       cq_count <= '0;
       turn <= '0;
     end else if (slot_open) begin
-      cq_valid <= answer_go || want_go || return_go;
-      if (answer_go) begin
+      cq_valid <= header_go || answer_go || want_go || return_go;
+      if (header_go) begin
+        cq_kind <= KIND_ANSWER;
+        cq_vc <= '0;
+        cq_count <= COUNT_W'(ANSWER_HEADER_BASE) + COUNT_W'(header_tag);
+      end else if (answer_go) begin
         cq_kind <= KIND_ANSWER;
         cq_vc <= answer_vc;
         cq_count <= upstream[answer_vc];
@@ -169,7 +193,7 @@ module rtr_in_credit
 
   // Check the credit counts
   owed_within_buffer: assert property (@(posedge clk) disable iff (!rst_n)
-    cq_valid |-> (cq_count <= COUNT_W'(VC_DEPTH)));
+    (cq_valid && (cq_count < COUNT_W'(ANSWER_HEADER_BASE))) |-> (cq_count <= COUNT_W'(VC_DEPTH)));
   return_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
     (cq_valid && (cq_kind == KIND_RETURN)) |-> (cq_count != '0));
   for (genvar v = 0; v < NUM_VCS; v++) begin : g_check_vc

@@ -732,6 +732,7 @@ module rtr_input
     .rst_n        (rst_n),
     .want         (want),
     .answer_start (ph_resync_req),
+    .answer_tag   (ph_data[RESYNC_TAG_BIT]),
     .spent        (store | discard),
     .used         (used),
     .credit_inc   (credit_inc),

@@ -61,6 +61,8 @@ module rtr_output
   localparam logic [1:0] KIND_ANSWER = 2'd1;
   localparam logic [1:0] KIND_WANT = 2'd2;
   localparam int TIMER_W = $clog2(RESYNC_TIMEOUT);
+  localparam int STALE_W = $clog2(STALE_HEADERS + 1);
+  localparam int BATCH_W = $clog2(NUM_VCS + 2);
 
   typedef enum logic [1:0] {
     STATE_RUN,
@@ -108,6 +110,8 @@ module rtr_output
   logic tx_rd_empty;
   logic tx_rd_en;
   logic send_request;
+  logic exchange_tag;
+  logic [PHIT_W-1:0] request_phit;
 
   // Drop crossbar phits until the request is written
   // They belong to packets that the hold cuts, and a data phit ahead of the
@@ -122,8 +126,14 @@ module rtr_output
   assign tx_wr_en = xb_write || send_request;
 
   always_comb begin
+    request_phit = '0;
+    request_phit[CTRL_CODE_LSB +: 4] = CTRL_RESYNC_REQ;
+    request_phit[RESYNC_TAG_BIT] = exchange_tag;
+  end
+
+  always_comb begin
     if (!xb_write) begin
-      tx_wr_data = {1'b1, VCW'(0), 1'b0, 1'b0, CTRL_RESYNC_REQ, (PHIT_W - 4)'(0)};
+      tx_wr_data = {1'b1, VCW'(0), 1'b0, 1'b0, request_phit};
     end else if (xb_kill) begin
       tx_wr_data = {1'b1, xb_vc, 1'b1, 1'b0, CTRL_KILL, (PHIT_W - 4)'(0)};
     end else begin
@@ -212,25 +222,77 @@ module rtr_output
     end
   end
 
-  // Collect one answer per VC
-  // Each answer is the downstream free space less its unsent returns, so a
-  // later answer for the same VC simply replaces an earlier one, and returns
-  // count only for VCs that have been answered in this wait.
-  logic [NUM_VCS-1:0] answered;
-  logic answer_taken;
-  logic answer_done;
-  logic return_taken;
+  // Decode credit messages from downstream
+  // An answer header is an ANSWER whose count is 96 plus the exchange tag,
+  // a value that no real answer reaches.
+  logic credit_return;
+  logic credit_header;
+  logic credit_answer;
+  logic header_tag;
 
-  assign answer_done = &answered;
-  assign answer_taken = (state == STATE_WAIT) && cr_valid && cr_init;
-  assign return_taken = ((state == STATE_RUN) || ((state == STATE_WAIT) && answered[cr_vc]))
-                        && cr_valid && !cr_init;
+  assign credit_header = cr_valid && cr_init && (cr_count[COUNT_W-1:1] == (COUNT_W - 1)'(ANSWER_HEADER_BASE / 2));
+  assign credit_answer = cr_valid && cr_init && !credit_header;
+  assign credit_return = cr_valid && !cr_init;
+  assign header_tag = cr_count[0];
+
+  // Ignore the headers that may predate a core reset
+  // Up to 11 requests and three headers can still be on the link, and any
+  // of them may carry the tag that the reset restores.
+  logic [STALE_W-1:0] stale_headers;
+  logic live_header;
+
+  assign live_header = credit_header && (stale_headers == '0);
+
+  // Ask again as soon as a stale header passes, rather than at the time-out,
+  // so that a link comes up within a few round trips after a core reset. A
+  // repeat at any time is one of the behaviours the link model checks.
+  logic stale_header;
+
+  assign stale_header = credit_header && (stale_headers != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (state != STATE_WAIT)) begin
-      answered <= '0;
+    if (!rst_n) begin
+      stale_headers <= STALE_W'(STALE_HEADERS);
+    end else if (credit_header && (stale_headers != '0)) begin
+      stale_headers <= stale_headers - 1'b1;
+    end
+  end
+
+  // Collect one unbroken batch under the current tag
+  // batch_count is 0 without a batch, and k + 1 once the header and the
+  // answers of VCs 0 to k - 1 are in. Any other message breaks the batch.
+  logic [BATCH_W-1:0] batch_count;
+  logic batch_done;
+  logic header_taken;
+  logic answer_taken;
+  logic answer_last;
+  logic synced;
+
+  assign synced = (state == STATE_RUN) || batch_done;
+  assign header_taken = live_header && (state == STATE_WAIT) && !batch_done && (header_tag == exchange_tag);
+  assign answer_taken = credit_answer && (state == STATE_WAIT) && !batch_done
+                        && (batch_count == BATCH_W'(cr_vc) + 1'b1);
+  assign answer_last = answer_taken && (cr_vc == VCW'(NUM_VCS - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state != STATE_WAIT) || batch_done) begin
+      batch_count <= '0;
+    end else if (header_taken) begin
+      batch_count <= BATCH_W'(1);
     end else if (answer_taken) begin
-      answered[cr_vc] <= 1'b1;
+      batch_count <= batch_count + 1'b1;
+    end else if (cr_valid || cr_want || link_bit_error) begin
+      batch_count <= '0;
+    end
+  end
+
+  // Keep a complete batch until the request has drained
+  // Returns that follow the batch already count, as they would in RUN.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_done <= 1'b0;
+    end else begin
+      batch_done <= (state_next == STATE_WAIT) && (batch_done || answer_last);
     end
   end
 
@@ -238,7 +300,7 @@ module rtr_output
   logic [TIMER_W-1:0] wait_cycles;
   logic timed_out;
 
-  assign timed_out = (wait_cycles == TIMER_W'(RESYNC_TIMEOUT - 1)) && !answer_done;
+  assign timed_out = (wait_cycles == TIMER_W'(RESYNC_TIMEOUT - 1)) && !batch_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (state != STATE_WAIT)) begin
@@ -249,13 +311,20 @@ module rtr_output
   end
 
   // Step the resynchronization state
-  // The last answer and the drained request must both be seen before the hold
-  // falls, so the top loads a slot count that holds no control entry.
+  // A header arriving while synchronized answers a repeated request, which
+  // may have taken the receiver out of WANT after its returns were lost, so
+  // it starts a new exchange. The batch and the drained request must both be
+  // seen before the hold falls, so the top loads a slot count that holds no
+  // control entry.
+  logic trigger;
+
+  assign trigger = cr_want || link_bit_error || (live_header && synced);
+
   always_comb begin
     state_next = state;
     case (state)
       STATE_RUN: begin
-        if (cr_want || link_bit_error) begin
+        if (trigger) begin
           state_next = STATE_HOLD;
         end
       end
@@ -270,13 +339,11 @@ module rtr_output
         end
       end
       STATE_WAIT: begin
-        // Ignore a WANT here, because the request is already on its way. A bit
-        // error may have cost a return of an answered VC, so ask again.
-        if (link_bit_error) begin
+        if (trigger) begin
           state_next = STATE_HOLD;
-        end else if (answer_done && (tx_wr_count == '0)) begin
+        end else if (batch_done && (tx_wr_count == '0)) begin
           state_next = STATE_RUN;
-        end else if (timed_out) begin
+        end else if (timed_out || stale_header) begin
           state_next = STATE_SEND;
         end
       end
@@ -299,7 +366,22 @@ module rtr_output
     end
   end
 
+  // Flip the tag when an exchange starts from a synchronized link
+  // A repeated request keeps the tag, so any answer to it still completes
+  // the exchange.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exchange_tag <= 1'b0;
+    end else if (synced && (state_next == STATE_HOLD)) begin
+      exchange_tag <= !exchange_tag;
+    end
+  end
+
   // Relay credits from downstream
+  logic relay;
+
+  assign relay = answer_taken || (credit_return && synced);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sa_credit_valid <= 1'b0;
@@ -307,8 +389,8 @@ module rtr_output
       sa_credit_vc <= '0;
       sa_credit_count <= '0;
     end else begin
-      sa_credit_valid <= (answer_taken || return_taken) && !link_reset;
-      if (answer_taken || return_taken) begin
+      sa_credit_valid <= relay && !link_reset;
+      if (relay) begin
         sa_credit_init <= cr_init;
         sa_credit_vc <= cr_vc;
         sa_credit_count <= cr_count;

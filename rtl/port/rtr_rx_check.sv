@@ -39,6 +39,7 @@ module rtr_rx_check
   logic                 checked;
   logic                 phit_present;
   logic                 control_phit;
+  logic                 damaged_kill;
   logic [3:0]           control_code;
 
   // Build CRC parity masks
@@ -75,13 +76,17 @@ module rtr_rx_check
   assign checked = entry_valid && (valid || credit_valid || credit_init);
 
   // Qualify phits
+  // Take an errored control phit with its tail flag set as a KILL on its VC, and
+  // drop it otherwise. Ignoring a damaged KILL would let the next head join the
+  // open fragment, and a lost request is repeated by the upstream time-out.
   assign phit_present  = entry_valid && valid;
   assign control_phit  = phit_present && ctrl && trusted;
+  assign damaged_kill  = phit_present && ctrl && !trusted && tail;
   assign control_code  = phit[CTRL_CODE_LSB +: 4];
   assign ph_valid      = phit_present && !ctrl;
   assign ph_err        = phit_present && !clean;
-  assign ph_ctrl       = control_phit;
-  assign ph_kill       = control_phit && (control_code == CTRL_KILL);
+  assign ph_ctrl       = control_phit || damaged_kill;
+  assign ph_kill       = (control_phit && (control_code == CTRL_KILL)) || damaged_kill;
   assign ph_resync_req = control_phit && (control_code == CTRL_RESYNC_REQ);
 
   // Pass phit fields
