@@ -260,3 +260,20 @@ ci-flow:
 	$(call equivalence,$(CI),rtr_port,$(PORT_RTL),$(PORT_MACROS))
 	$(PORT_CHECK) --def $(CI)/rtr_port.def --settings $(CI)/floorplan.mk
 	@echo "ci: flow PASS"
+
+# Continuous integration: sign-off of the sources and the bench at both
+# levels, the partition's flow through global placement, and the early
+# sign-off of each level on what that flow and synthesis leave
+SIGNOFF := signoff
+CI_CHECKS := lock,design,bench
+.PHONY: ci ci-function ci-early
+ci: ci-function ci-flow ci-early
+	@echo "ci: all checks passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/rtr_port.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-rtr_port
+	$(SIGNOFF) run signoff/pornic_rtr.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-pornic_rtr
+
+ci-early: ci-flow synth-top
+	$(SIGNOFF) run signoff/rtr_port.toml --early $(CI)/rtr_port.def --out $(BUILD)/signoff/ci-rtr_port-early
+	$(SIGNOFF) run signoff/pornic_rtr.toml --early $(TOP)/synth/pornic_rtr.v --out $(BUILD)/signoff/ci-pornic_rtr-early

@@ -35,3 +35,5 @@ output_ns = [0.0, 0.1777]
 # The hardened partition, placed eight times
 [[macro]]
 name = "rtr_port"
+lef = "build/rtr_port/abstract/rtr_port.lef"
+lib = { slow = "build/rtr_port/abstract/rtr_port_slow.lib", typical = "build/rtr_port/abstract/rtr_port_typical.lib", fast = "build/rtr_port/abstract/rtr_port_fast.lib" }
