@@ -278,6 +278,34 @@ module pornic_rtr
     .cfg_threshold (cfg_threshold)
   );
 
+  // Copy the configuration beside each user. A write that the decoder
+  // presents in cycle N (cfg_wr_valid) reaches every partition, the allocator
+  // and the NIC's route logic, which keeps its own copy of the coordinates, in
+  // cycle N + 2. All users change over in the same cycle, so each packet's
+  // route and output VC use one value of each register.
+  logic [15:0]          port_cfg_coord [NUM_LINKS];
+  logic [NUM_LINKS-1:0] port_cfg_predict_en;
+  logic [1:0]           port_cfg_threshold [NUM_LINKS];
+  logic [NUM_LINKS-1:0] alloc_cfg_dateline;
+
+  always_ff @(posedge top_clk) begin
+    if (!core_sync_rst_n) begin
+      port_cfg_predict_en <= '0;
+      alloc_cfg_dateline <= '0;
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        port_cfg_coord[p] <= '0;
+        port_cfg_threshold[p] <= THRESHOLD_RESET;
+      end
+    end else begin
+      port_cfg_predict_en <= cfg_predict_en;
+      alloc_cfg_dateline <= cfg_dateline;
+      for (int p = 0; p < NUM_LINKS; p++) begin
+        port_cfg_coord[p] <= cfg_coord;
+        port_cfg_threshold[p] <= cfg_threshold;
+      end
+    end
+  end
+
   // Allocator and crossbar buses, indexed by port
   logic [NUM_PORTS-1:0]                sa_req_valid;
   logic [NUM_PORTS-1:0][VCW-1:0]       sa_req_vc;
@@ -351,9 +379,9 @@ module pornic_rtr
     .tx_credit_init (xp_tx_credit_init),
     .tx_credit_count(xp_tx_credit_count),
     .cfg_port       (3'd0),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[0]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[0]),
+    .cfg_predict_en (port_cfg_predict_en[0]),
+    .cfg_threshold  (port_cfg_threshold[0]),
     .sa_req_valid   (sa_req_valid[0]),
     .sa_req_vc      (sa_req_vc[0]),
     .sa_req_port    (sa_req_port[0]),
@@ -420,9 +448,9 @@ module pornic_rtr
     .tx_credit_init (xn_tx_credit_init),
     .tx_credit_count(xn_tx_credit_count),
     .cfg_port       (3'd1),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[1]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[1]),
+    .cfg_predict_en (port_cfg_predict_en[1]),
+    .cfg_threshold  (port_cfg_threshold[1]),
     .sa_req_valid   (sa_req_valid[1]),
     .sa_req_vc      (sa_req_vc[1]),
     .sa_req_port    (sa_req_port[1]),
@@ -489,9 +517,9 @@ module pornic_rtr
     .tx_credit_init (yp_tx_credit_init),
     .tx_credit_count(yp_tx_credit_count),
     .cfg_port       (3'd2),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[2]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[2]),
+    .cfg_predict_en (port_cfg_predict_en[2]),
+    .cfg_threshold  (port_cfg_threshold[2]),
     .sa_req_valid   (sa_req_valid[2]),
     .sa_req_vc      (sa_req_vc[2]),
     .sa_req_port    (sa_req_port[2]),
@@ -558,9 +586,9 @@ module pornic_rtr
     .tx_credit_init (yn_tx_credit_init),
     .tx_credit_count(yn_tx_credit_count),
     .cfg_port       (3'd3),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[3]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[3]),
+    .cfg_predict_en (port_cfg_predict_en[3]),
+    .cfg_threshold  (port_cfg_threshold[3]),
     .sa_req_valid   (sa_req_valid[3]),
     .sa_req_vc      (sa_req_vc[3]),
     .sa_req_port    (sa_req_port[3]),
@@ -627,9 +655,9 @@ module pornic_rtr
     .tx_credit_init (zp_tx_credit_init),
     .tx_credit_count(zp_tx_credit_count),
     .cfg_port       (3'd4),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[4]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[4]),
+    .cfg_predict_en (port_cfg_predict_en[4]),
+    .cfg_threshold  (port_cfg_threshold[4]),
     .sa_req_valid   (sa_req_valid[4]),
     .sa_req_vc      (sa_req_vc[4]),
     .sa_req_port    (sa_req_port[4]),
@@ -696,9 +724,9 @@ module pornic_rtr
     .tx_credit_init (zn_tx_credit_init),
     .tx_credit_count(zn_tx_credit_count),
     .cfg_port       (3'd5),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[5]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[5]),
+    .cfg_predict_en (port_cfg_predict_en[5]),
+    .cfg_threshold  (port_cfg_threshold[5]),
     .sa_req_valid   (sa_req_valid[5]),
     .sa_req_vc      (sa_req_vc[5]),
     .sa_req_port    (sa_req_port[5]),
@@ -765,9 +793,9 @@ module pornic_rtr
     .tx_credit_init (wp_tx_credit_init),
     .tx_credit_count(wp_tx_credit_count),
     .cfg_port       (3'd6),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[6]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[6]),
+    .cfg_predict_en (port_cfg_predict_en[6]),
+    .cfg_threshold  (port_cfg_threshold[6]),
     .sa_req_valid   (sa_req_valid[6]),
     .sa_req_vc      (sa_req_vc[6]),
     .sa_req_port    (sa_req_port[6]),
@@ -834,9 +862,9 @@ module pornic_rtr
     .tx_credit_init (wn_tx_credit_init),
     .tx_credit_count(wn_tx_credit_count),
     .cfg_port       (3'd7),
-    .cfg_coord      (cfg_coord),
-    .cfg_predict_en (cfg_predict_en[7]),
-    .cfg_threshold  (cfg_threshold),
+    .cfg_coord      (port_cfg_coord[7]),
+    .cfg_predict_en (port_cfg_predict_en[7]),
+    .cfg_threshold  (port_cfg_threshold[7]),
     .sa_req_valid   (sa_req_valid[7]),
     .sa_req_vc      (sa_req_vc[7]),
     .sa_req_port    (sa_req_port[7]),
@@ -926,7 +954,7 @@ module pornic_rtr
   rtr_alloc u_alloc (
     .clk            (top_clk),
     .rst_n          (core_sync_rst_n),
-    .cfg_dateline   (cfg_dateline),
+    .cfg_dateline   (alloc_cfg_dateline),
     .sa_req_valid   (sa_req_valid),
     .sa_req_vc      (sa_req_vc),
     .sa_req_port    (sa_req_port),

@@ -57,14 +57,13 @@ module rtr_alloc
     logic             sent;
   } connection_t;
 
-  function automatic logic [NUM_PORTS-1:0] lowest_set(input logic [NUM_PORTS-1:0] bits);
-    logic [NUM_PORTS-1:0] below;
-    below[0] = 1'b0;
-    for (int k = 1; k < NUM_PORTS; k++) begin
-      below[k] = below[k-1] | bits[k-1];
-    end
-    return bits & ~below;
-  endfunction
+  typedef struct packed {
+    logic [VCW-1:0]   vc;
+    logic [3:0]       port;
+    logic [VCW-1:0]   out_vc;
+    logic [LEN_W-1:0] remaining;
+    logic             spec;
+  } request_t;
 
   function automatic logic at_most_one(input logic [NUM_PORTS-1:0] bits);
     return (bits & (bits - 1'b1)) == '0;
@@ -82,23 +81,12 @@ module rtr_alloc
   // Class and dateline set give the VC group. Extra VCs join the
   // pre-dateline groups, and a group VC that the owner holds is skipped when
   // the group has another.
-  function automatic logic [VCW-1:0] choose_vc(
-      input int             out_port,
-      input int             in_port,
+  function automatic logic [VCW-1:0] group_vc(
+      input logic           post,
       input logic           req_class,
-      input logic [VCW-1:0] in_vc,
-      input logic           dateline,
       input logic           owner_on,
       input logic [VCW-1:0] owner_vc);
-    logic           post;
     logic [VCW-1:0] first;
-    if (out_port == NIC_PORT) begin
-      return VCW'(req_class);
-    end
-    post = dateline;
-    if ((in_port != NIC_PORT) && ((out_port >> 1) == (in_port >> 1))) begin
-      post = post | vc_set(in_vc);
-    end
     first = VCW'({post, req_class});
     if (!post && owner_on && (owner_vc == first)) begin
       if (!req_class && (NUM_VCS > 4)) begin
@@ -111,11 +99,21 @@ module rtr_alloc
     return first;
   endfunction
 
-  // Connection and owner state
+  // Connection and owner state. A granted connection enters the stored state
+  // one cycle late, from a copy of its request, and the views select that
+  // copy meanwhile. This keeps the request fields out of the grant's cone,
+  // which starts at the far partitions' pins.
   connection_t current [NUM_PORTS];
   connection_t queued [NUM_PORTS];
+  connection_t current_stored [NUM_PORTS];
+  connection_t queued_stored [NUM_PORTS];
   connection_t current_next [NUM_PORTS];
   connection_t queued_next [NUM_PORTS];
+  connection_t copied [NUM_PORTS];
+  request_t    request_copy [NUM_PORTS];
+  request_t    request_now [NUM_PORTS];
+  logic [NUM_PORTS-1:0] current_pending;
+  logic [NUM_PORTS-1:0] queued_pending;
 
   logic [NUM_PORTS-1:0] owner_onehot [NUM_PORTS];
   logic [VCW-1:0]       owner_vc [NUM_PORTS];
@@ -123,6 +121,12 @@ module rtr_alloc
   logic [NUM_PORTS-1:0] successor_onehot [NUM_PORTS];
   logic [VCW-1:0]       successor_vc [NUM_PORTS];
   logic [LEN_W-1:0]     successor_length [NUM_PORTS];
+  logic [VCW-1:0]       owner_vc_stored [NUM_PORTS];
+  logic [LEN_W-1:0]     owner_remaining_stored [NUM_PORTS];
+  logic [VCW-1:0]       successor_vc_stored [NUM_PORTS];
+  logic [LEN_W-1:0]     successor_length_stored [NUM_PORTS];
+  logic [NUM_PORTS-1:0] owner_pending;
+  logic [NUM_PORTS-1:0] successor_pending;
 
   // Output resources
   logic [SLOT_W-1:0]    slots [NUM_PORTS];
@@ -166,6 +170,46 @@ module rtr_alloc
   logic [NUM_PORTS-1:0] stage3_kill;
   logic [NUM_PORTS-1:0] stage3_discard;
 
+  // Select the stored state or last cycle's grant
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      copied[i] = '0;
+      copied[i].valid = 1'b1;
+      copied[i].vc = request_copy[i].vc;
+      copied[i].port = request_copy[i].port;
+      copied[i].out_vc = request_copy[i].out_vc;
+      copied[i].remaining = request_copy[i].remaining;
+      copied[i].spec = request_copy[i].spec;
+      current[i] = current_pending[i] ? copied[i] : current_stored[i];
+      queued[i] = queued_pending[i] ? copied[i] : queued_stored[i];
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      owner_vc[o] = owner_vc_stored[o];
+      owner_remaining[o] = owner_remaining_stored[o];
+      if (owner_pending[o]) begin
+        owner_vc[o] = '0;
+        owner_remaining[o] = '0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          owner_vc[o] = owner_vc[o] | ({VCW{owner_onehot[o][i]}} & request_copy[i].out_vc);
+          owner_remaining[o] = owner_remaining[o]
+                               | ({LEN_W{owner_onehot[o][i]}} & request_copy[i].remaining);
+        end
+      end
+      successor_vc[o] = successor_vc_stored[o];
+      successor_length[o] = successor_length_stored[o];
+      if (successor_pending[o]) begin
+        successor_vc[o] = '0;
+        successor_length[o] = '0;
+        for (int i = 0; i < NUM_PORTS; i++) begin
+          successor_vc[o] = successor_vc[o]
+                            | ({VCW{successor_onehot[o][i]}} & request_copy[i].out_vc);
+          successor_length[o] = successor_length[o]
+                                | ({LEN_W{successor_onehot[o][i]}} & request_copy[i].remaining);
+        end
+      end
+    end
+  end
+
   // Detect hold edges
   logic [NUM_PORTS-1:0] hold_rise;
   logic [NUM_PORTS-1:0] hold_fall;
@@ -193,16 +237,30 @@ module rtr_alloc
     end
   end
 
-  // Decode the output of every connection
+  // Decode the output and VCs of every connection. Reads of per-output and
+  // per-VC state go through these decodes, because a 4-bit port or a 3-bit VC
+  // can name entries that do not exist.
+  logic [NUM_PORTS-1:0] current_port_is [NUM_PORTS];
+  logic [NUM_VCS-1:0]   current_vc_is [NUM_PORTS];
+  logic [NUM_VCS-1:0]   current_out_vc_is [NUM_PORTS];
   logic [NUM_PORTS-1:0] current_at [NUM_PORTS];
   logic [NUM_PORTS-1:0] queued_at [NUM_PORTS];
   logic [NUM_PORTS-1:0] owner_valid;
   logic [NUM_PORTS-1:0] successor_valid;
 
   always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        current_port_is[i][o] = (current[i].port == 4'(o));
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        current_vc_is[i][v] = (current[i].vc == VCW'(v));
+        current_out_vc_is[i][v] = (current[i].out_vc == VCW'(v));
+      end
+    end
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int i = 0; i < NUM_PORTS; i++) begin
-        current_at[o][i] = current[i].valid && (current[i].port == 4'(o));
+        current_at[o][i] = current[i].valid && current_port_is[i][o];
         queued_at[o][i] = queued[i].valid && (queued[i].port == 4'(o));
       end
       owner_valid[o] = |owner_onehot[o];
@@ -213,11 +271,16 @@ module rtr_alloc
   // Check permit conditions from registered state
   logic [NUM_PORTS-1:0] slot_ready;
   logic [NUM_VCS-1:0]   credit_ready [NUM_PORTS];
+  logic [NUM_VCS-1:0]   output_ready [NUM_PORTS];
   logic [NUM_PORTS-1:0] owner_match;
+  logic [NUM_PORTS-1:0] output_match;
+  logic [NUM_PORTS-1:0] hold_rise_at;
   logic [1:0]           avail_count [NUM_PORTS];
+  logic [NUM_PORTS-1:0] read_same_vc;
   logic [NUM_PORTS-1:0] readable;
   logic [NUM_PORTS-1:0] resources;
   logic [NUM_PORTS-1:0] last_permit;
+  logic [NUM_PORTS-1:0] permit_allowed;
   logic [NUM_PORTS-1:0] candidate;
   logic [NUM_PORTS-1:0] candidate_kept;
   logic [NUM_PORTS-1:0] retire;
@@ -246,25 +309,36 @@ module rtr_alloc
                                    && (stage2_vc[o] == VCW'(v)))
                               + 2'(stage3_valid[o] && !stage3_discard[o] && !stage3_kill[o]
                                    && (stage3_vc[o] == VCW'(v)));
+        output_ready[o][v] = released[o] && !kill_pending[o] && slot_ready[o] && credit_ready[o][v];
       end
     end
 
     for (int i = 0; i < NUM_PORTS; i++) begin
-      owner_match[i] = owner_onehot[current[i].port][i];
+      owner_match[i] = 1'b0;
+      output_match[i] = 1'b0;
+      hold_rise_at[i] = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        owner_match[i] = owner_match[i] || (current_port_is[i][o] && owner_onehot[o][i]);
+        output_match[i] = output_match[i]
+                          || (current_port_is[i][o] && |(current_out_vc_is[i] & output_ready[o]));
+        hold_rise_at[i] = hold_rise_at[i] || (current_port_is[i][o] && hold_rise[o]);
+      end
 
       // The partition's count lags one permit, so take off last cycle's
-      avail_count[i] = sa_avail[i][{current[i].vc, 1'b0} +: 2];
-      readable[i] = avail_count[i][1]
-                    || (avail_count[i][0] && !(sa_rd[i] && (sa_rd_vc[i] == current[i].vc)));
+      avail_count[i] = '0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        avail_count[i] = avail_count[i] | ({2{current_vc_is[i][v]}} & sa_avail[i][2*v +: 2]);
+      end
+      read_same_vc[i] = sa_rd[i] && (sa_rd_vc[i] == current[i].vc);
+      readable[i] = avail_count[i][1] || (avail_count[i][0] && !read_same_vc[i]);
 
-      resources[i] = current[i].discard
-                     || (released[current[i].port] && !kill_pending[current[i].port]
-                         && slot_ready[current[i].port]
-                         && credit_ready[current[i].port][current[i].out_vc]);
-
+      resources[i] = current[i].discard || output_match[i];
       last_permit[i] = (current[i].remaining == LEN_W'(1));
-      candidate[i] = current[i].valid && !current_dead[i] && owner_match[i] && readable[i]
-                     && resources[i] && !(current_spec[i] && last_permit[i]);
+
+      // Keep the partition's count last, because it arrives late
+      permit_allowed[i] = current[i].valid && !current_dead[i] && owner_match[i] && resources[i]
+                          && !(current_spec[i] && last_permit[i]);
+      candidate[i] = permit_allowed[i] && readable[i];
       candidate_kept[i] = candidate[i] && !current[i].discard;
       retire[i] = candidate[i] && last_permit[i];
     end
@@ -293,81 +367,150 @@ module rtr_alloc
     end
   end
 
-  // Collect requests that may be granted
+  // Offer each output's VC and room for both classes, and for a request
+  // that stays in its dimension from a post-dateline VC. These come from
+  // registers, so a request only selects among them.
+  logic [NUM_PORTS-1:0] dateline;
+  logic [VCW-1:0]       table_vc [NUM_PORTS][2][2];
+  logic [LEN_W-1:0]     table_room [NUM_PORTS][2][2];
+
+  assign dateline = {1'b0, cfg_dateline};
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int c = 0; c < 2; c++) begin
+          if (o == NIC_PORT) begin
+            table_vc[o][s][c] = VCW'(c);
+          end else begin
+            table_vc[o][s][c] = group_vc(dateline[o] || (s == 1), 1'(c), owner_valid[o], owner_vc[o]);
+          end
+          table_room[o][s][c] = '0;
+          for (int v = 0; v < NUM_VCS; v++) begin
+            if (table_vc[o][s][c] == VCW'(v)) begin
+              table_room[o][s][c] = room[o][v];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Qualify the requests. Each output compares the length with the room of
+  // every VC that the request could get, and the class and set pick one
+  // result, so those two late fields meet a single multiplexer.
   logic [NUM_PORTS-1:0] input_open;
   logic [NUM_PORTS-1:0] output_open;
+  logic [NUM_PORTS-1:0] request_ok;
+  logic [NUM_PORTS-1:0] request_post;
   logic [LEN_W-1:0]     request_length [NUM_PORTS];
+  logic [NUM_PORTS-1:0] port_match [NUM_PORTS];
+  logic                 room_fits [NUM_PORTS][NUM_PORTS][2][2];
+  logic [NUM_PORTS-1:0] offer_post [NUM_PORTS];
   logic [VCW-1:0]       offer_vc [NUM_PORTS][NUM_PORTS];
+  logic [NUM_PORTS-1:0] offer_fits [NUM_PORTS];
   logic [NUM_PORTS-1:0] request_at [NUM_PORTS];
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       input_open[i] = !sa_gnt[i] && !queued[i].valid;
+      request_ok[i] = sa_req_valid[i] && input_open[i];
+      request_post[i] = (i != NIC_PORT) && vc_set(sa_req_vc[i]);
       request_length[i] = {1'b0, sa_req_len[i]} + 1'b1;
     end
     for (int o = 0; o < NUM_PORTS; o++) begin
       output_open[o] = !successor_valid[o] && !changed[o] && !held[o] && !sa_hold[o];
       for (int i = 0; i < NUM_PORTS; i++) begin
-        offer_vc[o][i] = choose_vc(o, i, sa_req_class[i], sa_req_vc[i],
-                                   (o < NUM_LINKS) && cfg_dateline[o % NUM_LINKS],
-                                   owner_valid[o], owner_vc[o]);
-        request_at[o][i] = sa_req_valid[i] && (sa_req_port[i] == 4'(o))
-                           && input_open[i] && output_open[o]
-                           && (room[o][offer_vc[o][i]] > {1'b0, sa_req_len[i]});
+        port_match[o][i] = (sa_req_port[i] == 4'(o));
+        offer_post[o][i] = (o != NIC_PORT) && ((o >> 1) == (i >> 1)) && request_post[i];
+        for (int s = 0; s < 2; s++) begin
+          for (int c = 0; c < 2; c++) begin
+            room_fits[o][i][s][c] = (table_room[o][s][c] > {1'b0, sa_req_len[i]});
+          end
+        end
+        offer_vc[o][i] = table_vc[o][offer_post[o][i]][sa_req_class[i]];
+        offer_fits[o][i] = room_fits[o][i][offer_post[o][i]][sa_req_class[i]];
+        request_at[o][i] = request_ok[i] && port_match[o][i] && output_open[o] && offer_fits[o][i];
       end
     end
   end
 
-  // Grant one request per output in round robin
+  // Grant one request per output in round robin. The inputs above the last
+  // winner come first, then the rest, each group from the lowest index. Each
+  // pair's order comes from the registered mask, so a request is granted
+  // when no request ahead of it is present.
+  logic [NUM_PORTS-1:0] ahead [NUM_PORTS][NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_at [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_any;
-  logic [VCW-1:0]       winner_vc [NUM_PORTS];
-  logic [LEN_W-1:0]     winner_length [NUM_PORTS];
+  logic [NUM_PORTS-1:0] granted_input;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      if (|(request_at[o] & priority_mask[o])) begin
-        grant_at[o] = lowest_set(request_at[o] & priority_mask[o]);
-      end else begin
-        grant_at[o] = lowest_set(request_at[o]);
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          if (j < i) begin
+            ahead[o][i][j] = priority_mask[o][j] || !priority_mask[o][i];
+          end else if (j > i) begin
+            ahead[o][i][j] = priority_mask[o][j] && !priority_mask[o][i];
+          end else begin
+            ahead[o][i][j] = 1'b0;
+          end
+        end
+        grant_at[o][i] = request_at[o][i] && !(|(request_at[o] & ahead[o][i]));
       end
       grant_any[o] = |request_at[o];
-      winner_vc[o] = '0;
-      winner_length[o] = '0;
-      for (int i = 0; i < NUM_PORTS; i++) begin
-        winner_vc[o] = winner_vc[o] | ({VCW{grant_at[o][i]}} & offer_vc[o][i]);
-        winner_length[o] = winner_length[o] | ({LEN_W{grant_at[o][i]}} & request_length[i]);
-      end
     end
-  end
-
-  // Form the granted connection of each input
-  logic [NUM_PORTS-1:0] granted_input;
-  connection_t          fresh [NUM_PORTS];
-
-  always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       granted_input[i] = 1'b0;
-      fresh[i] = '0;
       for (int o = 0; o < NUM_PORTS; o++) begin
         granted_input[i] = granted_input[i] | grant_at[o][i];
-        fresh[i].out_vc = fresh[i].out_vc | ({VCW{grant_at[o][i]}} & offer_vc[o][i]);
       end
-      fresh[i].valid = 1'b1;
-      fresh[i].vc = sa_req_vc[i];
-      fresh[i].port = sa_req_port[i];
-      fresh[i].remaining = request_length[i];
-      fresh[i].spec = sa_req_spec[i];
     end
   end
 
-  // Update input connections
+  // Copy every request for the cycle after its grant. The output VC follows
+  // the requested port.
+  always_comb begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      request_now[i].vc = sa_req_vc[i];
+      request_now[i].port = sa_req_port[i];
+      request_now[i].out_vc = '0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        request_now[i].out_vc = request_now[i].out_vc | ({VCW{port_match[o][i]}} & offer_vc[o][i]);
+      end
+      request_now[i].remaining = request_length[i];
+      request_now[i].spec = sa_req_spec[i];
+    end
+  end
+
+  // Rebuild last cycle's grants for the round-robin mask. The mask moves a
+  // cycle after the grant, which is safe because an output allocates nothing
+  // in the cycle after a grant.
+  logic [NUM_PORTS-1:0] granted_last [NUM_PORTS];
+  logic [NUM_PORTS-1:0] granted_above [NUM_PORTS];
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        granted_last[o][i] = sa_gnt[i] && (request_copy[i].port == 4'(o));
+      end
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        granted_above[o][i] = |(granted_last[o] & NUM_PORTS'((1 << i) - 1));
+      end
+    end
+  end
+
+  // Update input connections. A grant only marks its place, and the
+  // connection enters from the copy in the next cycle.
   logic [NUM_PORTS-1:0] cleanup_current;
   logic [NUM_PORTS-1:0] cleanup_queued;
   connection_t          current_kept [NUM_PORTS];
   connection_t          queued_kept [NUM_PORTS];
+  logic [NUM_PORTS-1:0] queued_stays;
   logic [NUM_PORTS-1:0] promote;
   logic [NUM_PORTS-1:0] current_leaves;
+  logic [NUM_PORTS-1:0] fresh_to_current;
+  logic [NUM_PORTS-1:0] fresh_to_queued;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
@@ -381,29 +524,29 @@ module rtr_alloc
       current_kept[i].sent = current[i].sent || was_in_flight[i];
       current_kept[i].spec = current_spec[i];
       current_kept[i].discard = current[i].discard
-                                || (hold_rise[current[i].port] && (current[i].started || candidate[i]));
+                                || (hold_rise_at[i] && (current[i].started || candidate[i]));
 
       queued_kept[i] = queued[i];
       queued_kept[i].spec = queued_spec[i];
 
-      // Promote the queued connection or take the grant
+      // Promote the queued connection, or leave its place to the grant
       current_leaves[i] = !current[i].valid || retire[i] || cleanup_current[i];
-      current_next[i] = current_kept[i];
-      queued_next[i] = '0;
-      promote[i] = 1'b0;
-      if (current_leaves[i]) begin
-        if (queued[i].valid && !cleanup_queued[i]) begin
-          current_next[i] = queued_kept[i];
-          promote[i] = 1'b1;
-        end else if (granted_input[i]) begin
-          current_next[i] = fresh[i];
-        end else begin
-          current_next[i] = '0;
-        end
-      end else if (queued[i].valid && !cleanup_queued[i]) begin
+      queued_stays[i] = queued[i].valid && !cleanup_queued[i];
+      promote[i] = current_leaves[i] && queued_stays[i];
+      fresh_to_current[i] = current_leaves[i] && !queued_stays[i];
+      fresh_to_queued[i] = !current_leaves[i] && !queued_stays[i];
+
+      if (!current_leaves[i]) begin
+        current_next[i] = current_kept[i];
+      end else if (queued_stays[i]) begin
+        current_next[i] = queued_kept[i];
+      end else begin
+        current_next[i] = '0;
+      end
+      if (!current_leaves[i] && queued_stays[i]) begin
         queued_next[i] = queued_kept[i];
-      end else if (granted_input[i]) begin
-        queued_next[i] = fresh[i];
+      end else begin
+        queued_next[i] = '0;
       end
     end
   end
@@ -448,37 +591,43 @@ module rtr_alloc
     end
   end
 
-  // Update output owners
+  // Update output owners. The successor moves up when the owner ends, and
+  // the grant fills whichever place is open.
+  logic [NUM_PORTS-1:0] owner_ends;
+  logic [NUM_PORTS-1:0] successor_moves;
+  logic [NUM_PORTS-1:0] owner_takes_grant;
+  logic [NUM_PORTS-1:0] successor_takes_grant;
   logic [NUM_PORTS-1:0] owner_onehot_next [NUM_PORTS];
   logic [VCW-1:0]       owner_vc_next [NUM_PORTS];
   logic [LEN_W-1:0]     owner_remaining_next [NUM_PORTS];
   logic [NUM_PORTS-1:0] successor_onehot_next [NUM_PORTS];
-  logic [VCW-1:0]       successor_vc_next [NUM_PORTS];
-  logic [LEN_W-1:0]     successor_length_next [NUM_PORTS];
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      owner_onehot_next[o] = owner_onehot[o];
-      owner_vc_next[o] = owner_vc[o];
-      owner_remaining_next[o] = owner_remaining[o] - LEN_W'(fire_out[o]);
-      successor_onehot_next[o] = successor_cleanup[o] ? '0 : successor_onehot[o];
-      successor_vc_next[o] = successor_vc[o];
-      successor_length_next[o] = successor_length[o];
-      if (!owner_valid[o] || retire_out[o] || owner_cleanup[o]) begin
-        successor_onehot_next[o] = '0;
-        if (successor_valid[o] && !successor_cleanup[o]) begin
-          owner_onehot_next[o] = successor_onehot[o];
-          owner_vc_next[o] = successor_vc[o];
-          owner_remaining_next[o] = successor_length[o];
-        end else begin
-          owner_onehot_next[o] = grant_at[o];
-          owner_vc_next[o] = winner_vc[o];
-          owner_remaining_next[o] = winner_length[o];
-        end
-      end else if (!successor_valid[o]) begin
+      owner_ends[o] = !owner_valid[o] || retire_out[o] || owner_cleanup[o];
+      successor_moves[o] = owner_ends[o] && successor_valid[o] && !successor_cleanup[o];
+      owner_takes_grant[o] = owner_ends[o] && !(successor_valid[o] && !successor_cleanup[o]);
+      successor_takes_grant[o] = !owner_ends[o] && !successor_valid[o];
+
+      if (owner_takes_grant[o]) begin
+        owner_onehot_next[o] = grant_at[o];
+      end else if (successor_moves[o]) begin
+        owner_onehot_next[o] = successor_onehot[o];
+      end else begin
+        owner_onehot_next[o] = owner_onehot[o];
+      end
+      if (successor_moves[o]) begin
+        owner_vc_next[o] = successor_vc[o];
+        owner_remaining_next[o] = successor_length[o];
+      end else begin
+        owner_vc_next[o] = owner_vc[o];
+        owner_remaining_next[o] = owner_remaining[o] - LEN_W'(fire_out[o]);
+      end
+
+      if (successor_takes_grant[o]) begin
         successor_onehot_next[o] = grant_at[o];
-        successor_vc_next[o] = winner_vc[o];
-        successor_length_next[o] = winner_length[o];
+      end else begin
+        successor_onehot_next[o] = (owner_ends[o] || successor_cleanup[o]) ? '0 : successor_onehot[o];
       end
     end
   end
@@ -488,6 +637,7 @@ module rtr_alloc
   logic [NUM_PORTS-1:0] answer_any;
   logic [SLOT_W:0]      slot_sum [NUM_PORTS];
   logic [NUM_PORTS-1:0] spend_slot;
+  logic [CREDIT_W:0]    credit_kept [NUM_PORTS][NUM_VCS];
   logic [CREDIT_W:0]    credit_sum [NUM_PORTS][NUM_VCS];
   logic [LEN_W:0]       debt [NUM_PORTS][NUM_VCS];
   logic [CREDIT_W:0]    owed [NUM_PORTS][NUM_VCS];
@@ -500,17 +650,21 @@ module rtr_alloc
       slot_sum[o] = {1'b0, slots[o]} + (SLOT_W + 1)'(sa_tx_free[o]) - (SLOT_W + 1)'(spend_slot[o]);
 
       answer_any[o] = sa_credit_valid[o] && sa_credit_init[o];
+
+      // Take the spent credit first, so the returned count only meets an adder
       for (int v = 0; v < NUM_VCS; v++) begin
-        credit_sum[o][v] = {1'b0, credits[o][v]};
+        credit_kept[o][v] = {1'b0, credits[o][v]};
         if (spend_slot[o] && !stage3_kill[o] && (stage3_vc[o] == VCW'(v))) begin
-          credit_sum[o][v] = credit_sum[o][v] - 1'b1;
+          credit_kept[o][v] = credit_kept[o][v] - 1'b1;
         end
         if (sa_credit_valid[o] && (sa_credit_vc[o] == VCW'(v))) begin
           if (sa_credit_init[o]) begin
             credit_sum[o][v] = (CREDIT_W + 1)'(sa_credit_count[o]);
           end else begin
-            credit_sum[o][v] = credit_sum[o][v] + (CREDIT_W + 1)'(sa_credit_count[o]);
+            credit_sum[o][v] = credit_kept[o][v] + (CREDIT_W + 1)'(sa_credit_count[o]);
           end
+        end else begin
+          credit_sum[o][v] = credit_kept[o][v];
         end
       end
 
@@ -558,31 +712,46 @@ module rtr_alloc
   // Register connections and owners
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      current_pending <= '0;
+      queued_pending <= '0;
+      owner_pending <= '0;
+      successor_pending <= '0;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        current[i] <= '0;
-        queued[i] <= '0;
+        current_stored[i] <= '0;
+        queued_stored[i] <= '0;
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
         owner_onehot[o] <= '0;
-        owner_vc[o] <= '0;
-        owner_remaining[o] <= '0;
+        owner_vc_stored[o] <= '0;
+        owner_remaining_stored[o] <= '0;
         successor_onehot[o] <= '0;
-        successor_vc[o] <= '0;
-        successor_length[o] <= '0;
+        successor_vc_stored[o] <= '0;
+        successor_length_stored[o] <= '0;
       end
     end else begin
+      current_pending <= fresh_to_current & granted_input;
+      queued_pending <= fresh_to_queued & granted_input;
+      owner_pending <= owner_takes_grant;
+      successor_pending <= successor_takes_grant;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        current[i] <= current_next[i];
-        queued[i] <= queued_next[i];
+        current_stored[i] <= current_next[i];
+        queued_stored[i] <= queued_next[i];
       end
       for (int o = 0; o < NUM_PORTS; o++) begin
         owner_onehot[o] <= owner_onehot_next[o];
-        owner_vc[o] <= owner_vc_next[o];
-        owner_remaining[o] <= owner_remaining_next[o];
+        owner_vc_stored[o] <= owner_vc_next[o];
+        owner_remaining_stored[o] <= owner_remaining_next[o];
         successor_onehot[o] <= successor_onehot_next[o];
-        successor_vc[o] <= successor_vc_next[o];
-        successor_length[o] <= successor_length_next[o];
+        successor_vc_stored[o] <= successor_vc[o];
+        successor_length_stored[o] <= successor_length[o];
       end
+    end
+  end
+
+  // Copy the requests, which need no reset because only a grant selects them
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      request_copy[i] <= request_now[i];
     end
   end
 
@@ -647,8 +816,8 @@ module rtr_alloc
         if (kill_set[o]) begin
           kill_vc[o] <= owner_vc[o];
         end
-        if (grant_any[o]) begin
-          priority_mask[o] <= ~grant_at[o] & ~(grant_at[o] - 1'b1);
+        if (|granted_last[o]) begin
+          priority_mask[o] <= granted_above[o];
         end
         for (int v = 0; v < NUM_VCS; v++) begin
           credits[o][v] <= credit_sum[o][v][CREDIT_W-1:0];
@@ -733,7 +902,7 @@ module rtr_alloc
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : g_check_input
     owner_started: assert property (@(posedge clk) disable iff (!rst_n)
-      (current[i].valid && current[i].started) |-> owner_onehot[current[i].port][i]);
+      (current[i].valid && current[i].started) |-> owner_match[i]);
     queued_behind_current: assert property (@(posedge clk) disable iff (!rst_n)
       queued[i].valid |-> (current[i].valid && !queued[i].started));
     kill_hits_connection: assert property (@(posedge clk) disable iff (!rst_n)
