@@ -1,0 +1,1073 @@
+// Router top-level testbench
+
+module rtr_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rtr_pkg::NUM_VCS;
+  import rtr_pkg::VCW;
+  import rtr_ref_pkg::*;
+  import rtr_tb_pkg::*;
+
+  localparam logic [15:0] HOME = 16'h5A3C;
+  localparam logic [15:0] MOVED = 16'h2B71;
+  localparam real WATCHDOG_NS = 40000.0;
+
+  // A configuration write is certain to have landed this many core cycles after it was sent
+  localparam int CONFIG_SETTLE = 580;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [33:0] scan_in;
+  logic [33:0] scan_out;
+  logic [7:0] rx_clk;
+  logic [7:0] rx_rst_n;
+  logic [7:0] tx_clk;
+  logic [7:0] tx_rst_n;
+
+  // Links, by port index
+  logic [7:0] rx_valid;
+  logic [VCW-1:0] rx_vc[8];
+  logic [7:0] rx_tail;
+  logic [7:0] rx_ctrl;
+  logic [63:0] rx_phit[8];
+  logic [7:0] rx_crc[8];
+  logic [7:0] rx_credit_valid;
+  logic [VCW-1:0] rx_credit_vc[8];
+  logic [7:0] rx_credit_init;
+  logic [6:0] rx_credit_count[8];
+  logic [7:0] tx_valid;
+  logic [VCW-1:0] tx_vc[8];
+  logic [7:0] tx_tail;
+  logic [7:0] tx_ctrl;
+  logic [63:0] tx_phit[8];
+  logic [7:0] tx_crc[8];
+  logic [7:0] tx_credit_valid;
+  logic [VCW-1:0] tx_credit_vc[8];
+  logic [7:0] tx_credit_init;
+  logic [6:0] tx_credit_count[8];
+
+  // NIC port
+  logic nic_inj_valid;
+  logic nic_inj_class;
+  logic [1:0] nic_inj_ready;
+  logic [63:0] nic_inj_data;
+  logic nic_inj_tail;
+  logic nic_ej_valid;
+  logic nic_ej_class;
+  logic [1:0] nic_ej_ready;
+  logic [63:0] nic_ej_data;
+  logic nic_ej_tail;
+  logic nic_ej_error;
+
+  rtr_tb_env env;
+  string test;
+  int unsigned seed;
+  real period_ns;
+  real rate_before[9];
+
+  // Scan stays idle in the functional mode
+  assign scan_clk = 1'b0;
+  assign scan_mode = 1'b0;
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+`define RTR_TB_LINK_PINS(name, index) \
+    .name``_rx_clk(rx_clk[index]), \
+    .name``_rx_rst_n(rx_rst_n[index]), \
+    .name``_tx_clk(tx_clk[index]), \
+    .name``_tx_rst_n(tx_rst_n[index]), \
+    .name``_rx_valid(rx_valid[index]), \
+    .name``_rx_vc(rx_vc[index]), \
+    .name``_rx_tail(rx_tail[index]), \
+    .name``_rx_ctrl(rx_ctrl[index]), \
+    .name``_rx_phit(rx_phit[index]), \
+    .name``_rx_crc(rx_crc[index]), \
+    .name``_rx_credit_valid(rx_credit_valid[index]), \
+    .name``_rx_credit_vc(rx_credit_vc[index]), \
+    .name``_rx_credit_init(rx_credit_init[index]), \
+    .name``_rx_credit_count(rx_credit_count[index]), \
+    .name``_tx_valid(tx_valid[index]), \
+    .name``_tx_vc(tx_vc[index]), \
+    .name``_tx_tail(tx_tail[index]), \
+    .name``_tx_ctrl(tx_ctrl[index]), \
+    .name``_tx_phit(tx_phit[index]), \
+    .name``_tx_crc(tx_crc[index]), \
+    .name``_tx_credit_valid(tx_credit_valid[index]), \
+    .name``_tx_credit_vc(tx_credit_vc[index]), \
+    .name``_tx_credit_init(tx_credit_init[index]), \
+    .name``_tx_credit_count(tx_credit_count[index])
+
+  pornic_rtr dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    `RTR_TB_LINK_PINS(xp, 0),
+    `RTR_TB_LINK_PINS(xn, 1),
+    `RTR_TB_LINK_PINS(yp, 2),
+    `RTR_TB_LINK_PINS(yn, 3),
+    `RTR_TB_LINK_PINS(zp, 4),
+    `RTR_TB_LINK_PINS(zn, 5),
+    `RTR_TB_LINK_PINS(wp, 6),
+    `RTR_TB_LINK_PINS(wn, 7),
+    .nic_inj_valid(nic_inj_valid),
+    .nic_inj_class(nic_inj_class),
+    .nic_inj_ready(nic_inj_ready),
+    .nic_inj_data(nic_inj_data),
+    .nic_inj_tail(nic_inj_tail),
+    .nic_ej_valid(nic_ej_valid),
+    .nic_ej_class(nic_ej_class),
+    .nic_ej_ready(nic_ej_ready),
+    .nic_ej_data(nic_ej_data),
+    .nic_ej_tail(nic_ej_tail),
+    .nic_ej_error(nic_ej_error)
+  );
+
+`undef RTR_TB_LINK_PINS
+
+  rtr_tb_clock u_core_clock (
+    .clock_id(5'(CORE_CLOCK)),
+    .clk(core_clk)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_port
+    rtr_tb_clock u_rx_clock (
+      .clock_id(5'(RX_CLOCK + i)),
+      .clk(rx_clk[i])
+    );
+
+    rtr_tb_clock u_tx_clock (
+      .clock_id(5'(TX_CLOCK + i)),
+      .clk(tx_clk[i])
+    );
+
+    rtr_tb_link u_link (
+      .port_index(3'(i)),
+      .rx_clk(rx_clk[i]),
+      .tx_clk(tx_clk[i]),
+      .tx_rst_n(tx_rst_n[i]),
+      .rx_valid(rx_valid[i]),
+      .rx_vc(rx_vc[i]),
+      .rx_tail(rx_tail[i]),
+      .rx_ctrl(rx_ctrl[i]),
+      .rx_phit(rx_phit[i]),
+      .rx_crc(rx_crc[i]),
+      .rx_credit_valid(rx_credit_valid[i]),
+      .rx_credit_vc(rx_credit_vc[i]),
+      .rx_credit_init(rx_credit_init[i]),
+      .rx_credit_count(rx_credit_count[i]),
+      .tx_valid(tx_valid[i]),
+      .tx_vc(tx_vc[i]),
+      .tx_tail(tx_tail[i]),
+      .tx_ctrl(tx_ctrl[i]),
+      .tx_phit(tx_phit[i]),
+      .tx_crc(tx_crc[i]),
+      .tx_credit_valid(tx_credit_valid[i]),
+      .tx_credit_vc(tx_credit_vc[i]),
+      .tx_credit_init(tx_credit_init[i]),
+      .tx_credit_count(tx_credit_count[i])
+    );
+  end
+
+  rtr_tb_nic u_nic (
+    .clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .nic_inj_valid(nic_inj_valid),
+    .nic_inj_class(nic_inj_class),
+    .nic_inj_ready(nic_inj_ready),
+    .nic_inj_data(nic_inj_data),
+    .nic_inj_tail(nic_inj_tail),
+    .nic_ej_valid(nic_ej_valid),
+    .nic_ej_class(nic_ej_class),
+    .nic_ej_ready(nic_ej_ready),
+    .nic_ej_data(nic_ej_data),
+    .nic_ej_tail(nic_ej_tail),
+    .nic_ej_error(nic_ej_error)
+  );
+
+  // Count core cycles and keep the sources fed
+  always @(posedge core_clk) begin
+    env.core_cycles++;
+    env.generate_traffic();
+  end
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Links back in operation
+  function automatic bit links_running();
+    foreach (env.link[i]) begin
+      if (env.link[i].tx_state != TX_RUN || env.link[i].router_reset_open || env.link[i].want_state) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_links(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!links_running()) begin
+      cycles(16);
+      waited += 16;
+      if (waited >= limit) begin
+        foreach (env.link[i]) begin
+          if (env.link[i].tx_state != TX_RUN || env.link[i].router_reset_open || env.link[i].want_state) begin
+            env.error($sformatf("%s: link not running %0d cycles after %s (state %0d, reset open %0d, WANT %0d)",
+                                port_name(i), limit, what, env.link[i].tx_state,
+                                env.link[i].router_reset_open, env.link[i].want_state));
+          end
+        end
+        return;
+      end
+    end
+    env.note($sformatf("all links run again %0d cycles after %s", waited, what));
+  endtask
+
+  task automatic wait_sent(rtr_tb_packet p, int limit);
+    int waited;
+    waited = 0;
+    while (!p.finished) begin
+      cycles(4);
+      waited += 4;
+      if (waited >= limit) begin
+        env.error($sformatf("%s not sent after %0d cycles", p.describe(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request(int port, int seen, int limit);
+    int waited;
+    waited = 0;
+    while (env.link[port].requests_seen == seen && waited < limit) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (env.link[port].requests_seen == seen) begin
+      env.error($sformatf("%s: no RESYNC_REQ from the router within %0d cycles", port_name(port), limit));
+    end
+  endtask
+
+  task automatic wait_sources(int limit);
+    int waited;
+    waited = 0;
+    while (!env.sources_idle()) begin
+      cycles(16);
+      waited += 16;
+      if (waited >= limit) begin
+        env.error($sformatf("sources still hold packets after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until nothing moves on any output or credit sideband for `quiet` cycles
+  function automatic longint activity();
+    longint sum;
+    sum = env.nic.eject_phits[0] + env.nic.eject_phits[1];
+    foreach (env.link[i]) begin
+      sum += env.link[i].data_phits;
+      sum += longint'(env.link[i].kills_seen);
+      sum += longint'(env.link[i].requests_seen);
+      foreach (env.link[i].credits[v]) sum += longint'(env.link[i].credits[v]);
+    end
+    return sum;
+  endfunction
+
+  task automatic wait_quiet(int quiet, int limit);
+    longint last;
+    int still;
+    int waited;
+    last = activity();
+    still = 0;
+    waited = 0;
+    while (still < quiet) begin
+      cycles(16);
+      waited += 16;
+      if (activity() == last) begin
+        still += 16;
+      end else begin
+        still = 0;
+        last = activity();
+      end
+      if (waited >= limit) begin
+        env.error($sformatf("router still busy after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Start-up
+  task automatic bring_up();
+    env.note("reset: all domains");
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    env.nic.in_reset = 1'b1;
+    foreach (env.link[i]) begin
+      env.link[i].open_router_reset();
+      void'(env.scoreboard.open_window(WINDOW_OUTPUT, i, HOLD_LOSSES, "start-up"));
+    end
+    #10.3;
+    foreach (env.link[i]) env.link[i].reset_receiver();
+    #10.0;
+    for (int i = 0; i < 8; i++) begin
+      rx_rst_n[i] = 1'b1;
+      #0.71;
+      tx_rst_n[i] = 1'b1;
+      #0.53;
+    end
+    #12.1;
+    core_rst_n = 1'b1;
+    foreach (env.link[i]) env.link[i].request_due = 1'b1;
+    env.nic.release_reset();
+    cycles(40);
+    foreach (env.link[i]) env.link[i].release_transmitter();
+    wait_links(3000, "start-up");
+  endtask
+
+  // Write the four registers from the NIC and let the write settle
+  task automatic configure(logic [15:0] coord, logic [7:0] predict_en, logic [7:0] dateline,
+                           logic [1:0] threshold);
+    logic [7:0] address[$];
+    logic [31:0] data[$];
+    rtr_tb_packet p;
+    address = '{REG_COORD, REG_PREDICT_EN, REG_DATELINE, REG_THRESHOLD};
+    data = '{32'(coord), 32'(predict_en), 32'(dateline), 32'(threshold)};
+    p = env.config_packet(PORT_NIC, 1, address, data, -1);
+    env.send(p);
+    env.note($sformatf("configure: coordinates %h, prediction %b, dateline %b, threshold %0d", coord,
+                       predict_en, dateline, threshold));
+    wait_sent(p, 2000);
+    cycles(CONFIG_SETTLE);
+  endtask
+
+  task automatic traffic(int mode, bit interleave);
+    env.mode = mode;
+    foreach (env.source_on[s]) env.source_on[s] = 1'b1;
+    foreach (env.link[i]) env.link[i].interleave = interleave;
+  endtask
+
+  task automatic report_rates(string label);
+    string line;
+    if (env.stopped) return;
+    line = $sformatf("%s, delivered phits per output cycle:", label);
+    for (int o = 0; o < 9; o++) line = {line, $sformatf(" %s %0.2f%%", port_name(o), env.rate[o])};
+    env.note(line);
+  endtask
+
+  // Measure straight traffic from empty buffers
+  task automatic measure(int warm, int window, string label, output real lowest);
+    int saved_min;
+    int saved_max;
+    env.mode = MODE_IDLE;
+    wait_sources(6000);
+    wait_quiet(200, 6000);
+    saved_min = env.length_min;
+    saved_max = env.length_max;
+    env.length_min = 8;
+    env.length_max = 16;
+    traffic(MODE_STRAIGHT, 1'b0);
+    cycles(warm);
+    env.mark_rates();
+    cycles(window);
+    lowest = env.measure_rates();
+    report_rates(label);
+    env.length_min = saved_min;
+    env.length_max = saved_max;
+  endtask
+
+  // The NIC's rate varies by a few points over a short window, the links' by none
+  task automatic compare_rates(string what);
+    real margin;
+    for (int o = 0; o < 9; o++) begin
+      margin = o == PORT_NIC ? 5.0 : 2.0;
+      if (env.rate[o] < rate_before[o] - margin) begin
+        env.error($sformatf("%s delivers %0.2f%% after %s, %0.2f%% before", port_name(o), env.rate[o],
+                            what, rate_before[o]));
+      end
+    end
+  endtask
+
+  // Stop every consumer and offer each output VC 80 phits, of which exactly 64 must arrive.
+  // Two-phit packets at the end expose an excess credit that whole-packet allocation would hide.
+  task automatic fill_check();
+    rtr_tb_packet p;
+    int supply[8][NUM_VCS];
+    int group;
+    router_config_t cfg;
+    env.note("fill: stop the neighbours consuming and fill every output VC");
+    env.mode = MODE_IDLE;
+    wait_sources(4000);
+    wait_quiet(300, 6000);
+    cfg = env.target;
+    foreach (env.link[i]) env.link[i].stall = 1'b1;
+    foreach (supply[o, v]) supply[o][v] = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        for (int k = 0; k < 19; k++) begin
+          p = env.route_packet(s, s ^ 1, k < 3 ? 16 : 2, v, TYPE_DATA);
+          env.send(p);
+        end
+        group = vc_class(v) + 2 * int'(out_set(s, v, s ^ 1, cfg));
+        supply[s ^ 1][group] += 80;
+      end
+    end
+    wait_sources(6000);
+    cycles(250);
+    for (int o = 0; o < 8; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (NUM_VCS == 4 && supply[o][v] >= VC_SLOTS + 16 && env.link[o].occupancy[v] != VC_SLOTS) begin
+          env.error($sformatf("fill: %s VC %0d holds %0d phits, credits disagree with its 64 entries",
+                              port_name(o), v, env.link[o].occupancy[v]));
+        end
+      end
+    end
+    env.note($sformatf("fill: xp VC occupancy %0d %0d %0d %0d", env.link[0].occupancy[0],
+                       env.link[0].occupancy[1], env.link[0].occupancy[2], env.link[0].occupancy[3]));
+    foreach (env.link[i]) env.link[i].stall = 1'b0;
+  endtask
+
+  // Let everything drain, then check what must hold at the end of every run
+  task automatic finish_run();
+    env.note("drain");
+    env.mode = MODE_IDLE;
+    foreach (env.link[i]) begin
+      env.link[i].stall = 1'b0;
+      env.link[i].consume_percent = 100;
+    end
+    env.nic.stall[0] = 1'b0;
+    env.nic.stall[1] = 1'b0;
+    env.nic.ready_percent[0] = 100;
+    env.nic.ready_percent[1] = 100;
+    wait_sources(8000);
+    wait_quiet(500, 20000);
+    env.scoreboard.finish();
+    if (env.stopped) return;
+
+    // Links resynchronized, buffers empty, every credit home
+    foreach (env.link[i]) begin
+      if (env.link[i].tx_state != TX_RUN) begin
+        env.error($sformatf("%s: neighbour transmitter still resynchronizing at the end", port_name(i)));
+      end
+      foreach (env.link[i].credits[v]) begin
+        if (env.link[i].credits[v] != VC_SLOTS) begin
+          env.error($sformatf("%s: neighbour holds %0d credits for VC %0d at the end, expected %0d",
+                              port_name(i), env.link[i].credits[v], v, VC_SLOTS));
+        end
+        if (env.link[i].occupancy[v] != 0 || env.link[i].open_phits[v].size() != 0) begin
+          env.error($sformatf("%s: neighbour VC %0d still holds %0d phits at the end", port_name(i), v,
+                              env.link[i].occupancy[v]));
+        end
+      end
+    end
+    foreach (env.scoreboard.windows[i]) begin
+      if (env.scoreboard.windows[i].kind == WINDOW_OUTPUT && env.scoreboard.windows[i].t_close < 0) begin
+        env.error($sformatf("%s: the router never resynchronized after a %s",
+                            port_name(env.scoreboard.windows[i].port), env.scoreboard.windows[i].reason));
+      end
+    end
+    if (nic_inj_ready != 2'b11) env.error($sformatf("nic: injection ready is %b at the end", nic_inj_ready));
+
+    env.note($sformatf("packets: %0d made, %0d delivered, %0d dropped as specified, %0d lost to resets, %0d never sent",
+                       env.scoreboard.created, env.scoreboard.delivered, env.scoreboard.dropped,
+                       env.scoreboard.excused, env.scoreboard.flushed));
+    env.note($sformatf("fragments: %0d killed, %0d cut by resynchronization, %0d dropped by a neighbour reset",
+                       env.scoreboard.kill_fragments, env.scoreboard.resync_fragments,
+                       env.scoreboard.receiver_drops));
+    env.note($sformatf("flagged phits delivered: %0d, at the NIC: %0d", env.scoreboard.flagged_delivered,
+                       env.nic.error_phits));
+    if (env.stopped) return;
+    $display("FIGURE cycles %0d", env.core_cycles);
+    if (env.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", env.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Resets of one domain in mid-traffic
+  task automatic reset_core(real pulse_ns);
+    rtr_tb_window core_window;
+    rtr_tb_packet p;
+    logic [7:0] address[$];
+    logic [31:0] data[$];
+    // Assert every reset between clock edges, never on the edge that a wait has just seen
+    #0.31;
+    env.note($sformatf("reset: core domain for %0.1f ns", pulse_ns));
+    env.mode = MODE_IDLE;
+    core_window = env.scoreboard.open_window(WINDOW_GLOBAL, PORT_NIC, 0, "core reset");
+    foreach (env.link[i]) begin
+      env.link[i].open_router_reset();
+      env.link[i].flush_pending();
+      void'(env.scoreboard.open_window(WINDOW_OUTPUT, i, RESET_LOSSES, "core reset"));
+    end
+    core_rst_n = 1'b0;
+    env.nic.reset();
+    env.core_reset_config();
+    #(pulse_ns);
+
+    // The first NIC transfer after the reset rewrites the configuration
+    address = '{REG_COORD, REG_PREDICT_EN, REG_DATELINE, REG_THRESHOLD};
+    data = '{32'(HOME), 32'hFF, 32'h00, 32'd2};
+    p = env.config_packet(PORT_NIC, 1, address, data, -1);
+    env.send(p);
+    core_rst_n = 1'b1;
+    foreach (env.link[i]) env.link[i].request_due = 1'b1;
+    core_window.t_release = $realtime;
+    env.nic.release_reset();
+    wait_sent(p, 2000);
+    wait_links(4000, "the core reset");
+    cycles(CONFIG_SETTLE);
+  endtask
+
+  task automatic reset_rx(int port, real pulse_ns, bit stop_clock);
+    string how;
+    how = "";
+    if (stop_clock) how = " with its clock stopped";
+
+    // Hold the neighbour's returns from shortly before, so that the first cycle after the
+    // reset carries at least a RETURN
+    env.link[port].hold_returns = 1'b1;
+    cycles(30);
+    #0.31;
+    env.note($sformatf("reset: %s receive domain for %0.1f ns%s", port_name(port), pulse_ns, how));
+    env.link[port].open_router_reset();
+    void'(env.scoreboard.open_window(WINDOW_INPUT, port, 0, "receive reset"));
+    void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, HOLD_LOSSES, "receive reset"));
+    if (stop_clock) begin
+      env.clock_running[RX_CLOCK + port] = 1'b0;
+      #10.0;
+    end
+    rx_rst_n[port] = 1'b0;
+    env.link[port].router_input_held = 1'b1;
+    #(pulse_ns);
+    rx_rst_n[port] = 1'b1;
+    env.link[port].router_input_held = 1'b0;
+    if (stop_clock) begin
+      #20.0;
+      env.clock_running[RX_CLOCK + port] = 1'b1;
+    end
+    env.link[port].watch_first_cycle = 1'b1;
+    wait_links(4000, "the receive reset");
+  endtask
+
+  task automatic reset_tx(int port, real pulse_ns, bit with_neighbour);
+    string how;
+    how = "";
+    if (with_neighbour) how = " with the neighbour's link reset";
+    env.link[port].hold_returns = 1'b1;
+    cycles(30);
+    #0.31;
+    env.note($sformatf("reset: %s transmit domain for %0.1f ns%s", port_name(port), pulse_ns, how));
+    env.link[port].open_router_reset();
+    void'(env.scoreboard.open_window(WINDOW_INPUT, port, 0, "transmit reset"));
+    void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, RESET_LOSSES, "transmit reset"));
+    tx_rst_n[port] = 1'b0;
+    if (with_neighbour) begin
+      env.link[port].reset_receiver();
+      env.link[port].reset_transmitter();
+    end
+    #(pulse_ns);
+    tx_rst_n[port] = 1'b1;
+    env.link[port].request_due = 1'b1;
+    env.link[port].watch_first_cycle = 1'b1;
+
+    // A neighbour's link needs longer than the router to come back
+    if (with_neighbour) begin
+      #150.0;
+      env.link[port].release_transmitter();
+    end
+    wait_links(4000, "the transmit reset");
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    real lowest;
+    real start_ns;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    env.note("workload: every input straight through, NIC to itself, 8 to 16 phits");
+    env.length_min = 8;
+    env.length_max = 16;
+    traffic(MODE_STRAIGHT, 1'b0);
+    cycles(400);
+    env.mark_rates();
+    start_ns = $realtime;
+    cycles(2000);
+    lowest = env.measure_rates();
+    report_rates("workload");
+    if (env.stopped) return;
+    $display("FIGURE steady_start_ns %0.1f", start_ns);
+    $display("FIGURE steady_end_ns %0.1f", $realtime);
+    $display("FIGURE port_throughput_pct %0.2f", lowest);
+    if (lowest < 90.0) env.error($sformatf("throughput collapsed to %0.2f%%", lowest));
+    finish_run();
+  endtask
+
+  // The predictor learns which port follows a history of four routes. Six packets to the
+  // trained port teach it that port after four such routes, and the next packet, predicted
+  // there, leaves elsewhere. Its second phit comes 0 to 8 link cycles after its first.
+  task automatic predict_program(int source);
+    rtr_tb_packet p;
+    int trained;
+    int actual;
+    int lengths[4];
+    int gaps[3];
+    int vc;
+    int turn;
+    lengths = '{2, 3, 6, 16};
+    gaps = '{0, 3, 8};
+    vc = source % 2 == 0 ? 0 : 1;
+    turn = port_dim(source) < 3 ? 2 * (port_dim(source) + 1) + (source % 2) : PORT_NIC;
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      trained = scenario == 1 ? source ^ 1 : scenario == 2 ? PORT_NIC : turn;
+      actual = scenario == 1 ? turn : source ^ 1;
+      foreach (lengths[l]) begin
+        foreach (gaps[g]) begin
+          repeat (5) env.send(env.route_packet(source, trained, 2, vc, TYPE_DATA));
+
+          // The sixth, predicted and right, is cut upstream right behind its H1, so its KILL
+          // meets the compare that confirms it
+          p = env.route_packet(source, trained, 4, vc, TYPE_DATA);
+          p.kill_after = 2;
+          env.send(p);
+          p = env.route_packet(source, actual, lengths[l], vc, TYPE_DATA);
+
+          // Keep the trained port allowed, except in the last scenario, where the veto must stop it
+          if (trained != PORT_NIC) begin
+            p.clean[0][H0_DIRECTION_LSB + trained] = scenario != 3;
+            p.received[0] = p.clean[0];
+          end
+          p.gap[0] = 6;
+          p.gap[1] = gaps[g];
+          env.send(p);
+
+          // A connected packet on the post-dateline VC is cut upstream near the mispredict, so
+          // both want the kill port
+          p = env.route_packet(source, trained, 6, vc + 2, TYPE_DATA);
+          p.kill_after = 3;
+          p.gap[0] = 4;
+          env.send(p);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_predict();
+    configure(HOME, 8'hFC, 8'h03, 2'd2);
+    env.note("predict: trained inputs meet packets bound elsewhere, and xp and xn do not predict");
+    foreach (env.link[i]) env.link[i].interleave = 1'b1;
+    for (int s = 0; s < 8; s++) predict_program(s);
+    for (int k = 0; k < 24; k++) env.send(env.route_packet(PORT_NIC, k % 9, 2 + k % 5, k % 2, TYPE_DATA));
+    wait_sources(20000);
+    wait_quiet(400, 8000);
+    env.note($sformatf("predict: speculative fragments killed after 1 phit: %0d, 2: %0d, 3: %0d, more: %0d",
+                       env.scoreboard.fragment_length[1], env.scoreboard.fragment_length[2],
+                       env.scoreboard.fragment_length[3], env.scoreboard.speculative_kills -
+                       env.scoreboard.fragment_length[1] - env.scoreboard.fragment_length[2] -
+                       env.scoreboard.fragment_length[3]));
+    if (env.scoreboard.speculative_kills == 0) begin
+      env.error("predict: no mispredicted packet was forwarded, so no kill was exercised");
+    end
+    finish_run();
+  endtask
+
+  task automatic crc_program(int source);
+    rtr_tb_packet p;
+    int vc;
+    int kinds[3];
+    int length;
+    kinds = '{FAULT_FLAG, FAULT_DATA, FAULT_CRC};
+    vc = source % 2 == 0 ? 0 : 1;
+    foreach (kinds[k]) begin
+      for (int position = 0; position < 3; position++) begin
+        repeat (3) env.send(env.route_packet(source, source ^ 1, env.rng.range(3, 6), vc, TYPE_DATA));
+
+        // A bad H1 also on two- and three-phit packets, where it may carry the tail
+        length = position == 1 && k < 2 ? 2 + k : env.rng.range(4, 12);
+        p = env.route_packet(source, position == 2 && k < 2 ? PORT_NIC : source ^ 1, length, vc, TYPE_DATA);
+        p.gap[0] = 4;
+        env.add_fault(p, position < 2 ? position : env.rng.range(2, length - 1), kinds[k]);
+        env.send(p);
+        env.send(env.route_packet(source, source ^ 1, env.rng.range(3, 8), vc, TYPE_DATA));
+      end
+    end
+
+    // An upstream KILL with a bit error must still end its packet, so the next head on the VC
+    // starts a packet of its own
+    p = env.route_packet(source, source ^ 1, 8, vc, TYPE_DATA);
+    p.kill_after = 3;
+    p.kill_error = 1'b1;
+    env.send(p);
+    repeat (2) env.send(env.route_packet(source, source ^ 1, env.rng.range(3, 8), vc, TYPE_DATA));
+  endtask
+
+  task automatic test_crc();
+    configure(HOME, 8'hAA, 8'h00, 2'd2);
+    env.note("crc: flagged and bit-flipped H0, H1 and payload phits, with the odd ports predicting");
+    for (int s = 0; s < 8; s++) crc_program(s);
+    wait_sources(20000);
+    wait_quiet(400, 8000);
+    if (env.nic.error_phits == 0) env.error("crc: the NIC never saw nic_ej_error");
+    if (env.scoreboard.flagged_delivered == 0) env.error("crc: no flagged payload phit was delivered");
+    finish_run();
+  endtask
+
+  task automatic test_reset_core();
+    real lowest;
+    int seen;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    measure(150, 400, "before", lowest);
+    rate_before = env.rate;
+    traffic(MODE_MIXED, 1'b1);
+    env.nic_percent = 15;
+    cycles(400);
+    reset_core(30.0);
+    traffic(MODE_MIXED, 1'b1);
+    cycles(400);
+
+    // The router's request on yn is answered only after the next core reset, and wp's repeated
+    // request is in flight when it comes. Neither answer may complete an exchange after it.
+    seen = env.link[3].requests_seen;
+    env.link[3].send_want();
+    wait_request(3, seen, 600);
+    env.clock_running[RX_CLOCK + 3] = 1'b0;
+    env.link[6].start_exchange("bench request");
+    cycles(2);
+    env.link[6].start_exchange("bench repeat");
+    fork
+      begin
+        #80.0;
+        env.clock_running[RX_CLOCK + 3] = 1'b1;
+      end
+    join_none
+    reset_core(2.5);
+    measure(150, 400, "after", lowest);
+    compare_rates("the core resets");
+    fill_check();
+    finish_run();
+  endtask
+
+  // Resets land on a saturated link, so its first cycle after the reset carries a transfer
+  task automatic saturate(int count);
+    env.mode = MODE_IDLE;
+    wait_sources(4000);
+    traffic(MODE_STRAIGHT, 1'b0);
+    cycles(count);
+  endtask
+
+  task automatic test_reset_rx();
+    real lowest;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    measure(150, 400, "before", lowest);
+    rate_before = env.rate;
+    traffic(MODE_MIXED, 1'b0);
+    env.nic_percent = 15;
+    cycles(300);
+    saturate(120);
+    reset_rx(0, 25.0, 1'b0);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    reset_rx(5, 15.0, 1'b1);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    reset_rx(6, 1.0, 1'b0);
+    measure(150, 400, "after", lowest);
+    compare_rates("the receive resets");
+    fill_check();
+    finish_run();
+  endtask
+
+  task automatic test_reset_tx();
+    real lowest;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    measure(150, 400, "before", lowest);
+    rate_before = env.rate;
+    traffic(MODE_MIXED, 1'b0);
+    env.nic_percent = 15;
+    cycles(300);
+    saturate(120);
+    reset_tx(2, 25.0, 1'b0);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    reset_tx(7, 25.0, 1'b1);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    reset_tx(4, 1.0, 1'b0);
+    measure(150, 400, "after", lowest);
+    compare_rates("the transmit resets");
+    fill_check();
+    finish_run();
+  endtask
+
+  task automatic test_credits();
+    real lowest;
+    int seen;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    measure(150, 400, "before", lowest);
+    rate_before = env.rate;
+    traffic(MODE_MIXED, 1'b0);
+    env.nic_percent = 20;
+
+    env.note("credits: every neighbour stops consuming, then half consume slowly");
+    foreach (env.link[i]) env.link[i].stall = 1'b1;
+    env.nic.stall[0] = 1'b1;
+    env.nic.stall[1] = 1'b1;
+    cycles(350);
+    foreach (env.link[i]) env.link[i].stall = 1'b0;
+    env.nic.stall[0] = 1'b0;
+    env.nic.stall[1] = 1'b0;
+    for (int i = 0; i < 8; i += 2) env.link[i].consume_percent = 30;
+    cycles(350);
+    foreach (env.link[i]) env.link[i].consume_percent = 100;
+
+    env.note("credits: WANT from yn, RESYNC_REQ lost on zp and corrupted on wp");
+    env.link[3].send_want();
+    env.link[4].lose_next_request = 1'b1;
+    env.link[4].send_want();
+    env.link[6].corrupt_next_request = 1'b1;
+    env.link[6].send_want();
+    cycles(650);
+
+    env.note("credits: ANSWER lost on xn and corrupted on xp, in both directions on yp and zn");
+    env.link[1].drop_next_answer_out = 1'b1;
+    env.link[1].send_want();
+    env.link[0].corrupt_next_answer_out = 1'b1;
+    env.link[0].send_want();
+    env.link[2].drop_next_answer_in = 1'b1;
+    env.link[2].start_exchange("bench request");
+    env.link[5].corrupt_next_answer_in = 1'b1;
+    env.link[5].start_exchange("bench request");
+    cycles(650);
+    wait_links(3000, "the credit faults");
+    if (env.link[4].requests_seen < 2 || env.link[1].requests_seen < 2) begin
+      env.error("credits: the router did not repeat a lost request");
+    end
+
+    env.note("credits: wn's answer held past the router's time-out, zp's request repeated at once");
+    seen = env.link[7].requests_seen;
+    env.link[7].send_want();
+    wait_request(7, seen, 600);
+    void'(env.scoreboard.open_window(WINDOW_OUTPUT, 7, HOLD_LOSSES, "answer held past the time-out"));
+    env.link[7].delay_messages = 650;
+    env.link[4].start_exchange("bench request");
+    cycles(3);
+    env.link[4].start_exchange("bench repeat");
+    cycles(800);
+    wait_links(3000, "the held answer");
+    if (env.link[7].requests_seen < seen + 2) env.error("credits: wn's request was not repeated after the time-out");
+
+    measure(150, 400, "after", lowest);
+    compare_rates("the credit faults");
+    fill_check();
+    finish_run();
+  endtask
+
+  task automatic test_nic_class();
+    longint start_phits;
+    longint start_inject;
+    real response_rate;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    env.note("nic_class: requests stall at the NIC ejection while responses flow");
+    env.length_min = 2;
+    env.length_max = 12;
+    traffic(MODE_NIC, 1'b0);
+    cycles(300);
+    env.nic.stall[0] = 1'b1;
+    cycles(500);
+    start_phits = env.nic.eject_phits[1];
+    start_inject = env.nic.inject_phits[1];
+    cycles(900);
+    response_rate = 100.0 * real'(env.nic.eject_phits[1] - start_phits) / 900.0;
+    env.note($sformatf("nic_class: responses take %0.1f%% of the ejection cycles while requests stall",
+                       response_rate));
+    if (response_rate < 40.0) env.error("nic_class: responses are held up behind stalled requests");
+    if (env.nic.inject_phits[1] == start_inject) env.error("nic_class: response injection stopped");
+    env.nic.stall[0] = 1'b0;
+    finish_run();
+  endtask
+
+  // Configuration from a link input can wait behind other packets of its VC, so each one is
+  // followed by a marker packet, and the next write waits until the marker has arrived
+  task automatic write_from_link(rtr_tb_packet p);
+    rtr_tb_packet marker;
+    int waited;
+    marker = env.marker_for(p);
+    env.send(p);
+    env.send(marker);
+    waited = 0;
+    while (marker.state != PKT_DELIVERED && waited < 6000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (marker.state != PKT_DELIVERED) env.error($sformatf("config: %s never arrived", marker.describe()));
+  endtask
+
+  task automatic test_config();
+    rtr_tb_packet p;
+    router_config_t saved;
+    logic [7:0] address[$];
+    logic [31:0] data[$];
+    configure(HOME, 8'h00, 8'h00, 2'd2);
+
+    // Keep the ejection uncongested, so each write from the NIC lands within its spread
+    traffic(MODE_MIXED, 1'b0);
+    env.nic_percent = 5;
+    env.load_percent = 3;
+    cycles(300);
+
+    env.note("config: PREDICT_EN from the NIC during traffic");
+    address = '{REG_PREDICT_EN};
+    data = '{32'hFF};
+    env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+    cycles(500);
+
+    env.note("config: PREDICT_THRESHOLD from input yp");
+    address = '{REG_THRESHOLD};
+    data = '{32'd1};
+    write_from_link(env.config_packet(2, 1, address, data, -1));
+    cycles(200);
+
+    env.note("config: DATELINE from input zn");
+    address = '{REG_DATELINE};
+    data = '{32'h30};
+    write_from_link(env.config_packet(5, 0, address, data, -1));
+    cycles(300);
+
+    env.note("config: a flagged write and a bad H1 from input xn, a packet for another router");
+    address = '{REG_PREDICT_EN, REG_THRESHOLD};
+    data = '{32'h00, 32'd3};
+    p = env.config_packet(1, 1, address, data, 0);
+    saved = env.target;
+    address = '{REG_DATELINE};
+    data = '{32'hFF};
+    env.send(p);
+    p = env.config_packet(1, 1, address, data, -1);
+    env.add_fault(p, 1, FAULT_FLAG);
+    p.config_write = 1'b0;
+    env.target = saved;
+    write_from_link(p);
+    env.send(env.route_packet(PORT_NIC, 3, 4, 1, TYPE_CONFIG));
+    cycles(300);
+
+    env.note("config: new coordinates and an unknown address from the NIC");
+    address = '{8'h7F, REG_COORD, REG_DATELINE};
+    data = '{32'hFFFF_FFFF, 32'(MOVED), 32'h00};
+    env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+    cycles(800);
+    finish_run();
+  endtask
+
+  task automatic test_ppm();
+    real lowest;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    env.note("ppm: xp..yn receive at +200 ppm, zp..wn at -200 ppm");
+    for (int i = 0; i < 8; i++) env.clock_period[RX_CLOCK + i] = i < 4 ? 1.0 / 1.0002 : 1.0 / 0.9998;
+    measure(200, 600, "ppm", lowest);
+    if (lowest < 95.0) env.error($sformatf("ppm: a port delivers only %0.2f%%", lowest));
+    env.note("ppm: the offsets swap during mixed traffic");
+    traffic(MODE_MIXED, 1'b1);
+    env.nic_percent = 10;
+    cycles(300);
+    for (int i = 0; i < 8; i++) env.clock_period[RX_CLOCK + i] = i < 4 ? 1.0 / 0.9998 : 1.0 / 1.0002;
+    cycles(300);
+    measure(200, 600, "ppm swapped", lowest);
+    if (lowest < 95.0) env.error($sformatf("ppm: a port delivers only %0.2f%%", lowest));
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    logic [15:0] coord;
+    coord = 16'(env.rng.next());
+    configure(coord, 8'(env.rng.next()), 8'(env.rng.next()), 2'(env.rng.range(1, 3)));
+    env.note($sformatf("random: seed %0d", seed));
+    env.nic_percent = 12;
+    env.stray_percent = 3;
+    env.malformed_percent = 2;
+    env.kill_percent = 3;
+    env.flag_percent = 3;
+    env.bit_error_percent = 1;
+    env.gap_percent = 10;
+    traffic(MODE_MIXED, 1'b1);
+    for (int step = 0; step < 14; step++) begin
+      foreach (env.link[i]) begin
+        env.link[i].stall = env.rng.chance(10);
+        env.link[i].consume_percent = env.rng.chance(30) ? env.rng.range(20, 90) : 100;
+      end
+      env.nic.ready_percent[0] = env.rng.chance(30) ? env.rng.range(10, 90) : 100;
+      env.nic.ready_percent[1] = env.rng.chance(30) ? env.rng.range(10, 90) : 100;
+      cycles(200);
+    end
+    finish_run();
+  endtask
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    env.stopped = 1'b1;
+    $display("[%9.1f ns] ERROR watchdog: the run did not finish", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    env = get_env();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
+    env.verbose = $test$plusargs("verbose");
+    env.test = test;
+    env.seed = seed;
+    env.rng = new(seed);
+
+    // Clocks: core from the plusarg, receive at +200 ppm, transmit at 1 GHz
+    env.clock_period[CORE_CLOCK] = period_ns;
+    for (int i = 0; i < 8; i++) begin
+      env.clock_period[RX_CLOCK + i] = 1.0 / 1.0002;
+      env.clock_period[TX_CLOCK + i] = 1.0;
+    end
+    core_rst_n = 1'b0;
+    rx_rst_n = '0;
+    tx_rst_n = '0;
+    $display("rtr_tb: test %s, seed %0d, core period %0.4f ns, %0d VCs", test, seed, period_ns, NUM_VCS);
+
+    // The bench's CRC against the catalogue check value of CRC-8 (0xF4 over "123456789")
+    if (crc8(128'h31_32_33_34_35_36_37_38_39, 72) != 8'hF4) env.error("bench CRC-8 is wrong");
+
+    bring_up();
+    case (test)
+      "workload": test_workload();
+      "predict": test_predict();
+      "crc": test_crc();
+      "reset_core": test_reset_core();
+      "reset_rx": test_reset_rx();
+      "reset_tx": test_reset_tx();
+      "credits": test_credits();
+      "nic_class": test_nic_class();
+      "config": test_config();
+      "ppm": test_ppm();
+      "random": test_random();
+      default: begin
+        env.error($sformatf("unknown test %s", test));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule
