@@ -8,15 +8,21 @@ module DFFASRHQNx1_ASAP7_75t_R (
     output logic QN
 );
 
-  // Let set win when both are low, as the cell does
-  always_ff @(posedge CLK or negedge RESETN or negedge SETN) begin
-    if (!SETN) begin
-      QN <= 1'b0;
-    end else if (!RESETN) begin
-      QN <= 1'b1;
+  logic state;
+  logic clear_n;
+
+  // Merge both controls into one asynchronous load, which every front end
+  // reads, and let set win when both are low, as the cell does
+  assign clear_n = RESETN & SETN;
+
+  always_ff @(posedge CLK or negedge clear_n) begin
+    if (!clear_n) begin
+      state <= !SETN;
     end else begin
-      QN <= ~D;
+      state <= D;
     end
   end
+
+  assign QN = ~state;
 
 endmodule
