@@ -23,6 +23,8 @@ module DFFASRHQNx1_ASAP7_75t_R (
     end
   end
 
-  assign QN = ~state;
+  // Force the output while a control is low, so that a control held low from
+  // time zero acts without an edge, as in the cell
+  assign QN = !SETN ? 1'b0 : (!RESETN ? 1'b1 : ~state);
 
 endmodule
