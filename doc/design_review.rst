@@ -7,6 +7,11 @@ a failing case, or a case that this design had to settle. The fix is in the
 specification, and the last column names the bench run (``+test=NAME``) or
 the check that covers it.
 
+Rows L1 to L6 and P1 and P2 are counterexamples found by the link and
+pipeline models (specification, section Model checking). Row C6 and rows
+A1 to A3 are changes to the architecture made after the plan, each with the
+case that forced it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 37 8 32 18
@@ -86,9 +91,66 @@ the check that covers it.
      - medium
      - The loop ends at the allocator's registers and crosses one boundary, and the partition rewinds from its own compare. The partition's constraints set pin budgets for the loop's segments
      - pipeline model, predict, timing of both levels
+   * - L1
+     - A request is repeated after the time-out. The first answer returns the transmitter to RUN and it sends a head, then the late second answer overwrites the counters and the receiver overflows
+     - high
+     - ANSWERs are used only while waiting
+     - link model, credits (answer held past the time-out)
+   * - L2
+     - A KILL phit with a bit error is dropped, and the next head on that VC joins the open fragment
+     - high
+     - A control phit with a bit error and the tail flag is taken as a KILL on its VC
+     - link model, crc (KILL with a bit error)
+   * - L3
+     - An answer to a repeated request completes the next exchange, although it predates a head sent in between, so the counters are one too high
+     - high
+     - RESYNC_REQ carries a 1-bit tag, the answer is a header (96 + tag) followed back to back by one ANSWER per VC, and only an unbroken batch under the current tag is used
+     - link model, credits, crc
+   * - L4
+     - A core reset returns the tag to 0, and an answer from before the reset carries a matching tag
+     - high
+     - After a core reset the first 16 answer headers are ignored, and each sends the request again at once
+     - link model, reset_core
+   * - L5
+     - An answer absorbs and clears the pending returns, but the transmitter is already in RUN and ignores it, so those credits are lost
+     - high
+     - An answer reports free entries minus pending returns, which follow as RETURNs
+     - link model, credits
+   * - L6
+     - A core reset of the receiver loses its pending returns, and a repeated request still in flight takes it out of WANT while the transmitter runs with too few credits for good
+     - high
+     - An answer header that arrives in RUN starts a new exchange
+     - link model, reset_core
+   * - P1
+     - A mispredict and a drop of a connected packet on another VC need the single kill port in one cycle, and a lost kill leaves permits for discarded phits
+     - high
+     - One kill per cycle: withdrawn or refuted grant, then queued drops, then mispredict. A drop is marked at once and reads stop at its written phits. The model checked a different order (compare first), and the RTL's order was exercised by random simulation (200 seeds) but not model-checked
+     - pipeline model, predict, random
+   * - P2
+     - A confirm and a drop of the same packet fall in one cycle, and credits are counted twice
+     - high
+     - The confirm goes out and the drop's kill follows. The free pointer only moves forward, so no credit is counted twice. The model checked the kill winning instead, and the RTL's rule was exercised by simulation only
+     - pipeline model, predict, random
+   * - A1
+     - With the credit counters and output-VC state in the output partition, a grant checks them across one partition boundary and a permit takes a credit across another, in one cycle
+     - medium
+     - The allocator holds the credit counters and output-VC state of every output. The output partition relays credit messages (``sa_credit_*``) and holds its link (``sa_hold``)
+     - credits, workload, fill checks of the reset runs
+   * - A2
+     - ``sa_kill`` and ``sa_confirm`` depended on ``sa_gnt`` in the same cycle, and the partition missed timing by 24 ps at placement (run port-02)
+     - high
+     - The partition registers the grant first. A grant of a withdrawn or refuted request is killed, and a confirm due at the grant goes out, in the next cycle. A connection's first permit never arrives in its grant cycle
+     - predict, random, placement timing (run port-04)
+   * - A3
+     - One set of configuration registers at the decoder feeds all eight partitions, the allocator and the NIC in the next cycle, and four of its endpoints missed timing at the top (run top-01)
+     - medium
+     - A registered copy beside each user. A write that the decoder presents in cycle N reaches every user in cycle N + 2, so each packet's route and output VC use one value of each register
+     - config, placement timing of the top
 
-The hit path of 8 cycles against the 10 allowed, the mispredict loop at
-about 620 to 690 ps of the 862 ps available, the port budgets, the spine's
-tracks, the pins on each partition edge and the split of the static drop
-into 1.5% per level were found within budget. These figures rest on
-estimates until the first placed runs confirm them.
+The plan's hit path of 8 cycles against the 10 allowed, the mispredict
+loop at about 620 to 690 ps of the 862 ps available, the port budgets, the
+spine's tracks, the pins on each partition edge and the split of the static
+drop into 1.5% per level were found within budget. These figures rest on
+estimates until the first placed runs confirm them. The design as built
+adds register stages to the hit path (A2 and the receive CRC stage), and
+the README gives its measured latency against the limit of 10 cycles.

@@ -160,8 +160,8 @@ outputs are combinational from the partition's registers, because they
 close the mispredict loop in one cycle. The partition keeps 40% for the
 compare of the computed and predicted port, and the top 60% for the spine
 wire and the kill at the allocator. The configuration registers change only
-by a configuration write, but a write takes effect in the next cycle, so
-they are timed like the other registered inputs. The top meets that budget
+by a configuration write, but the partition uses a new value in the cycle
+it arrives, so they are timed like the other registered inputs. The top meets that budget
 with a copy of the registers beside each partition. The core reset comes
 from one synchronizer for the whole die and gets 40%.
 

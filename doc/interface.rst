@@ -148,7 +148,8 @@ the release not yet seen by both sides), the port ignores its ``rx`` inputs.
 While its transmit FIFO is not operational, ``tx_valid``,
 ``tx_credit_valid`` and ``tx_credit_init`` are 0. After any reset of the
 port or of the core, the first phit that the port sends is a RESYNC_REQ,
-and data follows only after the neighbour's answer.
+and data follows only after the neighbour's answer. A packet that a credit
+exchange cuts ends at that RESYNC_REQ, with no KILL.
 
 NIC port
 ~~~~~~~~
@@ -157,8 +158,9 @@ A transfer is a cycle with ``valid`` set. A side offers class c in cycle N
 only if ``ready[c]`` was 1 in cycle N-1. ``nic_inj_ready[c]`` is a register
 that stays high only while two more phits of class c fit. Phits of one
 class form whole packets in order, and the two classes may interleave phit
-by phit. During a core reset and in the first cycle after it both readies
-and ``nic_ej_valid`` are 0, so no transfer is accepted then. An ejected
+by phit. Both readies and ``nic_ej_valid`` fall as soon as ``core_rst_n``
+asserts, without waiting for a clock edge, and stay 0 during the reset and
+in the first cycle after it, so no transfer is accepted then. An ejected
 packet is offered only after its tail has been written, so you do not see a
 killed fragment. ``nic_ej_error`` marks a phit whose error flag is set.
 
@@ -189,7 +191,7 @@ asynchronously and releases on a ``core_clk`` edge. ``rx_rst_n`` and
    * - ``cfg_coord``, ``cfg_predict_en``, ``cfg_threshold``
      - in
      - 16, 1, 2
-     - COORD, this port's PREDICT_EN bit and PREDICT_THRESHOLD, registered at the top and static between writes
+     - COORD, this port's PREDICT_EN bit and PREDICT_THRESHOLD, from a registered copy at the top. The partition uses a new value in the cycle it arrives
    * - ``sa_req_valid``, ``sa_req_vc``, ``sa_req_port``, ``sa_req_len``, ``sa_req_class``, ``sa_req_spec``
      - out
      - 1, VCW, 4, 4, 1, 1
@@ -197,7 +199,7 @@ asynchronously and releases on a ``core_clk`` edge. ``rx_rst_n`` and
    * - ``sa_gnt``
      - in
      - 1
-     - registered at the top. The request that the top saw in the previous cycle is granted. The top ignores the request in the cycle after a grant, and the partition replaces it then
+     - registered at the top. The request that the top saw in the previous cycle is granted. The top ignores the request in the cycle after a grant, and the partition replaces it then. The partition registers the grant before it acts on it, so a kill or confirm due at the grant goes out in the next cycle
    * - ``sa_avail``
      - out
      - 2 per VC
@@ -205,15 +207,15 @@ asynchronously and releases on a ``core_clk`` edge. ``rx_rst_n`` and
    * - ``sa_rd``, ``sa_rd_vc``
      - in
      - 1, VCW
-     - registered permit. The partition reads the phit at the VC's rd pointer
+     - registered permit. The partition reads the phit at the VC's rd pointer. A connection's first permit never arrives in the cycle of its grant
    * - ``sa_kill``, ``sa_kill_vc``
      - out
      - 1, VCW
-     - combinational from partition registers. Ends the youngest connection of this input on that VC
+     - combinational from partition registers. Ends the youngest connection of this input on that VC. One kill per cycle, in the order given under Where requests meet
    * - ``sa_confirm``
      - out
      - 1
-     - combinational. Confirms the partition's single unconfirmed speculative connection
+     - combinational from partition registers. Confirms the partition's single unconfirmed speculative connection
    * - ``xb_out_valid``, ``xb_out_tail``, ``xb_out_err``, ``xb_out_phit``
      - out
      - 1, 1, 1, 64
@@ -297,17 +299,19 @@ The outcome below holds wherever two requests can meet on one resource.
    * - A kill racing a tail
      - The allocator holds a speculative connection's last permit until ``sa_confirm``, so the kill always finds the connection and the tail is never sent on an unconfirmed port
    * - A permit in the kill cycle
-     - A permit for the killed packet that arrives with ``sa_kill`` is ignored by the partition, and the allocator refunds its credit and output slot and clears its slice select. A permit for another packet in that cycle is served
+     - A permit for the killed packet that arrives with ``sa_kill`` is ignored by the partition, and the allocator cancels its slice select. It has taken no credit or output slot yet, because they are taken at the slice. A permit for another packet in that cycle is served
    * - Two kills in one cycle
-     - ``sa_kill`` names one VC. The compare goes first, a withdrawn grant next, and a drop by an arriving phit (upstream KILL, bad H1) waits one cycle in the receive FIFO output register
+     - ``sa_kill`` names one VC. The kill for a grant of a withdrawn or refuted request goes first, queued kills of dropped packets next (lowest VC first), and a mispredict last, with its rewind. A dropped packet is marked at once and reads stop at its written phits, so only its kill waits
    * - A confirm and a kill of the same packet
-     - The kill wins and ``sa_confirm`` stays 0
+     - When an upstream KILL or a bad H1 arrives in the cycle in which the route matches, ``sa_confirm`` goes out and the drop's kill follows a cycle or more later. The free pointer only moves forward, so no credit is returned twice
    * - A grant racing a withdrawn request
-     - The partition answers the grant with ``sa_kill`` on the withdrawn request's VC in the cycle the grant arrives, or in the first cycle after that in which the kill port is free. No permit for that connection reaches the partition before the kill
+     - The partition answers the grant with ``sa_kill`` on the withdrawn request's VC in the cycle after the grant arrives. This kill has the highest priority, so it never waits. No permit for that connection reaches the partition before the kill
    * - A configuration write during traffic
-     - The write takes effect from the next cycle. Each packet's route and VC choice use one value of each register. A speculation already requested is confirmed or killed by its compare as usual
+     - A write that the decoder presents in cycle N is used by every partition, the allocator and the NIC's route logic from cycle N + 2. Each packet's route and output VC use one value of each register. A speculation already requested is confirmed or killed by its compare as usual
+   * - Two configuration packets from different sources or classes
+     - The order is free. They can be applied in either order, and the writes within one packet are applied in order
    * - A credit return during a credit exchange
-     - RETURNs are relayed only in RUN. An ANSWER reports the free entries minus the pending returns, and those returns follow it as RETURNs, so nothing is lost or counted twice. An answer header that arrives in RUN starts a new exchange
+     - RETURNs are relayed only in RUN and after a complete answer batch. An ANSWER reports the free entries minus the pending returns, and those returns follow it as RETURNs, so nothing is lost or counted twice. An answer header that arrives in RUN starts a new exchange, and a WANT or a bit error while waiting sends the request again
    * - A write and a read of one VC memory entry in one cycle
      - The read returns the old data. It cannot happen in operation, because an entry is written again only after its credit has gone upstream and back
    * - A reset of one domain while the other's clock is stopped

@@ -91,10 +91,10 @@ reset of one domain does alone:
 Reset               Cleared                                   Dropped                                     Recovery
 =================== ========================================= =========================================== ==========================================
 ``core_rst_n``      every input buffer, descriptor and        every packet inside the router, and the     every link runs the credit exchange below
-                    predictor (the pattern table is cleared   rest of packets cut at a link               (its transmitter ignores the first 16
-                    by 256 writes and no prediction is used                                               answer headers), the NIC readies rise when
-                    until done), the allocator, the NIC                                                   the buffers are empty, and you must write
-                    buffers and the configuration registers                                               the configuration registers again
+                    predictor (the pattern table is cleared   rest of packets cut at a link               and is back in about 1,200 core cycles,
+                    by 256 writes and no prediction is used                                               the NIC readies rise when the buffers are
+                    until done), the allocator, the NIC                                                   empty, and you must write the
+                    buffers and the configuration registers                                               configuration registers again
 ``<p>_rx_rst_n``    the receive FIFO of port p                phits and credit messages in that FIFO,     port p holds its transmitter and asks for
                                                               and the incomplete packet of each VC when   an exchange (WANT), so both directions of
                                                               the neighbour's request arrives             link p are exchanged
@@ -104,6 +104,10 @@ Reset               Cleared                                   Dropped           
 
 Complete packets in the input buffers survive a link reset and are
 forwarded. A link reset does not affect another port.
+
+The NIC readies and ``nic_ej_valid`` are masked by the synchronized core
+reset, which asserts without a clock edge. They therefore fall as soon as
+``core_rst_n`` asserts, not at the next clock edge.
 
 Phits and packets
 -----------------
@@ -184,6 +188,15 @@ a cycle, and the NIC port raises ``nic_ej_error`` with it. A packet whose
 H0 is flagged raises no request and is discarded up to its tail or a KILL.
 A packet whose H1 is flagged is dropped (killed if connected) and is not
 replayed. A flagged payload phit is forwarded flagged.
+
+The receiver checks the CRC in the receive clock domain. The link inputs
+are registered, the check has a register stage of its own, and the receive
+FIFO stores the checked result (the phit, its error flag and the decoded
+control and credit message). The core side therefore starts from registers
+in the cycle after the FIFO read. The transmitter has two register stages
+on the transmit clock. The first joins a phit from the transmit FIFO with a
+credit message, and the second holds the outputs with the CRC computed
+from the first.
 
 Routing
 -------
@@ -266,21 +279,27 @@ is not requested while its current packet is an unconfirmed speculation.
 Pipeline
 --------
 
-A predicted hit takes eight core cycles from the receive FIFO read to the
-transmit FIFO write, two fewer than the specification allows:
+A predicted hit must take at most 10 core cycles without contention, from
+the core-side read of its H0 from the receive FIFO to its write into the
+output partition's transmit FIFO. The README gives the figure measured on
+the RTL and names the run. A hit passes these register stages in order:
 
-===== ======================= ==================================================================================
-Cycle Where                   Stage
-===== ======================= ==================================================================================
-1     input partition         receive FIFO read into its output register
-2     input partition         CRC check, H0 decode, veto, VC memory write, speculative request registered
-3     top                     switch and output-VC allocation, grant registered
-4     input partition         grant received, memory read address registered
-5     input partition, top    memory read, VC select, read data registered at the crossbar edge
-6     top                     crossbar slice multiplexer, registered beside the output partition
-7     output partition        input register, CRC regeneration
-8     output partition        transmit FIFO write
-===== ======================= ==================================================================================
+======================= ==================================================================================
+Where                   Stage
+======================= ==================================================================================
+input partition         receive FIFO read into the first core register
+input partition         H0 decode, veto, VC memory write, speculative request registered
+top                     switch and output-VC allocation, grant registered
+input partition         grant registered (a kill or confirm due at the grant leaves from here)
+top                     connection taken from the copy of its request, read permit registered
+input partition         memory read address registered
+input partition, top    memory read, VC select, read data registered at the crossbar edge
+top                     crossbar slice multiplexer, registered beside the output partition
+output partition        input register, then transmit FIFO write
+======================= ==================================================================================
+
+A connection's first permit therefore never arrives at the partition in the
+cycle of its grant.
 
 The allocator grants a port's next packet while the current one is still
 being read, so the next head follows the previous tail with no idle cycle.
@@ -288,7 +307,7 @@ One idle cycle per packet would cost up to 12% of the rate.
 
 The allocator holds the credit counters and the output-VC state of all
 outputs. It checks credits and output VCs in the cycle of the grant and
-takes a credit at each permit, and both would cross a partition boundary
+takes a credit for each permit, and both would cross a partition boundary
 if the output partition held them. The output partition relays the credit
 messages that arrive from downstream (``sa_credit_*``) and holds its link
 for a credit exchange (``sa_hold``).
@@ -303,14 +322,22 @@ of the read pointer in the partition. That path crosses two partition
 boundaries, and clock offsets on top registers cannot shorten it, because
 an offset inside the partition applies to all eight copies.
 
-This design changes the loop. The compare of computed and predicted port
-drives ``sa_kill`` and ``sa_confirm`` combinationally from partition
-registers, and the allocator registers their effect. The partition rewinds
-its read pointer from its own compare in the same cycle. The loop ends
-at the top's allocator registers and crosses one boundary, so an offset on
+This design changes the loop. The partition registers the compare of
+computed and predicted port and the grant from the allocator, and
+``sa_kill`` and ``sa_confirm`` are formed from those registers alone. The allocator registers only which connection the kill
+matches, and the connection ends in the next cycle. The partition rewinds
+its read pointer from its own compare in the same cycle. The loop ends at
+the top's allocator registers and crosses one boundary, so an offset on
 those registers can help it, and the rewind path stays inside the
 partition. The partition's constraints set pin budgets for the loop's
 segments.
+
+Because the grant is registered first, a grant of a request that the
+partition has withdrawn, or of a speculation that its compare has already
+refuted, is answered by ``sa_kill`` in the cycle after the grant arrives. A
+confirm that is due at the grant also goes out in that cycle. The next
+request is prepared both with and without a grant, so back-to-back packets
+are still requested without a gap.
 
 Kill and replay
 ---------------
@@ -333,7 +360,9 @@ returned, so a replay cannot read a freed entry.
 The allocator issues at most one permit per input and cycle. A permit
 needs readable phits in ``sa_avail`` after subtracting the permit of the
 previous cycle on that VC, a credit of the output VC and a free output
-slot. It takes the credit when it is issued. A speculative connection
+slot. The slot and the credit are taken when the permit reaches the
+crossbar slice, after the cycle in which a kill can meet it, so a killed
+permit needs no refund. A speculative connection
 keeps its last permit until it is confirmed, so a kill always finds its
 connection and a tail is never sent on an unconfirmed port.
 
@@ -343,37 +372,47 @@ input on it:
 =================== ======================================= ===============================================================
 Cause               Partition                               Allocator
 =================== ======================================= ===============================================================
-mispredict          rd := start, the packet is requested    ends the connection, refunds the permit issued in the previous
-                    again non-speculatively                 cycle, sends one KILL phit on the output VC if any permit was
-                                                            used
+mispredict          rd := start, the packet is requested    ends the connection in the next cycle, and sends one KILL phit
+                    again non-speculatively                 on the output VC if any permit was used
 withdrawn grant     nothing more                            ends the connection
 upstream KILL,      discards the youngest packet of the VC  as for a mispredict
 bad H1, stray       (no replay)
 =================== ======================================= ===============================================================
 
-A permit for the killed packet that arrives in the kill cycle is ignored.
-The allocator clears that permit's slice select, so reading it would also
-be harmless, and ignoring it saves a memory read.
+A permit for the killed packet that arrives in the kill cycle is ignored
+by the partition, and the allocator cancels its slice select. Reading it
+would also be harmless, and ignoring it saves a memory read.
 
-To discard the youngest packet the partition first rewinds if the packet
-is the speculation, then sets wr to the packet's first phit or to rd,
-whichever is later. The entries between the new and the old wr are
-returned at once, and so is each later phit of the packet that still
-arrives (up to its tail or a KILL). A bad H1 that carries the tail starts
-no such discard.
+A dropped packet that no grant has reached is taken back at once. wr
+returns to the packet's first phit and those entries are returned as
+credits. A dropped packet that is connected is marked in the same cycle as
+a dead region, from its first phit to the last phit written, and its kill
+is queued. Reads never pass the phits already written, and a read inside
+the region frees nothing. Once the kill has gone out and rd has reached
+the region, rd and free move to its end and its entries are returned. Each
+later phit of the packet that still arrives (up to its tail or a KILL) is
+discarded and its credit returned at once. A bad H1 that carries the tail
+starts no such discard. The free pointer only moves forward, so no entry
+is returned twice.
 
-Some events meet in one cycle:
+``sa_kill`` carries one kill per cycle, in this order of priority:
 
-* A mispredict, a kill for a withdrawn grant and a drop of a connected
-  packet on another VC can fall in the same cycle. The compare goes first,
-  the withdrawn grant next, and the arriving phit waits one cycle in the
-  receive FIFO output register. The receive FIFO drains 12.5% faster than
-  the link fills it, so the stall costs no rate.
-* A confirm and a drop of the same packet can fall in the same cycle
-  (upstream KILL or bad H1 in the cycle the route matches). The kill wins
-  and no confirm is sent.
-* A kill for a withdrawn grant that finds the kill port busy waits, and
-  the partition keeps the withdrawn VC until it has been sent.
+#. the kill for a grant of a withdrawn or refuted request, in the cycle
+   after the grant arrives,
+#. queued kills of dropped packets, lowest VC first,
+#. the kill of a mispredict. The rewind is made in the cycle that this
+   kill goes out.
+
+A drop therefore never waits for the kill port, because its packet is
+marked at once and only its kill is delayed. When an upstream KILL or a bad
+H1 of a speculative packet arrives in the cycle in which its route
+matches, the confirm goes out and the drop's kill follows a cycle or more
+later. The entries read before the confirm are freed by it, and the free
+pointer does not return to them when the kill is applied. This order was
+exercised by random simulation (200 seeds of the ``random`` run) and by
+the ``predict`` run, but it was not model-checked. The pipeline model
+below checks the first rules, in which the compare had priority and the
+kill won over the confirm.
 
 Upstream of an output, the downstream router discards a fragment at the
 KILL phit and returns its credits. At the NIC the ejection buffer commits a
@@ -398,12 +437,16 @@ State      Behaviour
 ========== ===================================================================================================
 RUN        normal. RETURNs are counted. A WANT, a bit error, a reset event or an answer header starts HOLD
 HOLD       ``sa_hold`` is 1. The allocator turns connections that have used permits into discards, so the rest of
-           a cut packet is read and dropped at the slice. When ``sa_drained`` is 1 and the ``xb_in`` pipeline is
-           empty, SEND follows
-SEND       RESYNC_REQ with the current tag is written into the transmit FIFO behind the last data phit, then WAIT
+           a cut packet is read and dropped at the slice. Phits that still arrive from the crossbar are dropped
+           here and in SEND, so no data phit reaches the link ahead of the request. When ``sa_drained`` is 1 and
+           the ``xb_in`` pipeline is empty, SEND follows
+SEND       RESYNC_REQ with the current tag (bit [59]) is written into the transmit FIFO behind the last data
+           phit, then WAIT
 WAIT       RETURNs are ignored. A header with the current tag followed by one ANSWER per VC, VC 0 first and with
-           nothing between them, sets the counters and returns to RUN. Without such an answer within 512 core
-           cycles, or on another trigger, the request is sent again
+           no other credit message, WANT or bit error between them, sets the counters. RETURNs after the batch
+           are counted, and RUN follows once the request has left the transmit FIFO. A WANT or a bit error
+           starts HOLD again, and the request is sent again after the drain. Without a complete batch within
+           512 core cycles the request is sent again at once
 ========== ===================================================================================================
 
 The tag is one bit. It flips when an exchange starts from RUN and stays
@@ -412,7 +455,11 @@ the transmitter ignores the first 16 answer headers it receives. At most
 11 requests can wait between its transmit FIFO and the neighbour's
 receiver (the 8-entry receive FIFO, its output register and two link
 registers), and at most three headers can wait between the neighbour's
-8-entry credit FIFO and this receive FIFO. Sixteen covers both.
+8-entry credit FIFO and this receive FIFO. Sixteen covers both. Each
+header that is ignored this way sends the request again at once, without
+waiting for the time-out. A link therefore comes up in about 1,200 core
+cycles after a core reset (16 round trips), rather than after 16
+time-outs.
 
 The receiver enters WANT on each reset event of its partition. In WANT it
 sends a WANT message every 64 core cycles and drops all data phits. A
@@ -451,9 +498,16 @@ A packet of type 1 addressed to this router is a configuration packet. The
 decoder takes it from the ejection buffer, and it is not offered to the
 NIC. Each payload phit is one register write, with the address in bits
 [47:40] and the data in bits [31:0]. A phit with its error flag set is not
-applied, and writes to other addresses are ignored. A write takes effect
-from the next cycle, and each packet's route uses one value of each
-register. The registers are listed in the interface document.
+applied, and writes to other addresses are ignored. The registers are
+listed in the interface document.
+
+The decoder presents a write in cycle N, and the value reaches every
+partition, the allocator and the NIC's route logic in cycle N + 2, from a
+registered copy beside each user. All users switch in the same cycle, so
+each packet's route and output VC use one value of each register. Writes
+from one configuration packet are applied in order. Configuration packets
+that come from different sources or in different classes can be applied
+in either order, and you must not rely on the order between them.
 
 Model checking
 --------------
@@ -481,7 +535,9 @@ returns once resets and errors stop. The two directions of a link share
 only resets and bit errors, so one direction is modelled and those events
 hit it at any time. A reset is one step that empties any part of the FIFO
 path, which covers a reset held for any time under the asynchronous model.
-WANT is repeated only while none is in flight.
+WANT is repeated only while none is in flight. A request may be repeated
+at any time, which covers the repeat at each ignored header after a core
+reset.
 
 The pipeline model runs cycle by cycle with the tables, pointers,
 connections, permits and slice selects above. It checks that no permit
@@ -493,7 +549,9 @@ pipeline always empties) passed in a separate run of 500 s, which is too
 long for ``make model``. The model leaves out strays, malformed routes,
 bad H0, the hold and the transmit FIFO slots, and it gives VC 1 no
 speculation to stay within five minutes. The hold is covered by the link
-model.
+model. The model takes the grant in the cycle it arrives and gives the
+compare priority at the kill port. The RTL registers the grant first and
+orders the kills as section Kill and replay describes.
 
 The models found the following, and each row is covered by a bench test:
 
@@ -533,14 +591,18 @@ The models found the following, and each row is covered by a bench test:
    * - P1
      - A mispredict and a drop on another VC need the single kill port in
        one cycle
-     - priority of the compare, and the arriving phit waits
+     - in the model, priority of the compare, and the arriving phit waits.
+       The RTL marks the drop at once and sends the kills in the order of
+       section Kill and replay
    * - P2
      - A confirm and a drop of the same packet fall in one cycle
-     - the kill wins
+     - in the model, the kill wins. In the RTL the confirm goes out and the
+       drop's kill follows
 
 Mutations of the pipeline model confirm the other rules. Without the held
 last permit a mispredict finds no connection after the tail has gone to
-the predicted port. Without the refund the output credits drift. With free
+the predicted port. Without the refund the output credits drift (the RTL
+takes the credit at the slice instead, after the kill). With free
 passing start an entry of a speculation is freed, and without subtracting
 the previous permit from ``sa_avail`` a permit reads beyond wr.
 

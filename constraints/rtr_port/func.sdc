@@ -81,7 +81,7 @@ set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.60 * $core_period}]
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $loop_outputs
 
 # Configuration, registered at the top. It changes only by a configuration
-# write, but takes effect in the next cycle, so it gets the budget of the
+# write, but a new value is used as it arrives, so it gets the budget of the
 # other registered inputs. The top meets it with a copy of the registers
 # beside each partition.
 set config_inputs [get_ports {cfg_port[*] cfg_coord[*] cfg_predict_en cfg_threshold[*]}]
