@@ -26,6 +26,8 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 `top-04`_    pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   not kept
 `top-04`_    pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   not kept
 `top-05`_    pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   4,886 cells
+`port-07`_   rtr_port   placement   0.0       0.0        20.9      n/a       n/a   17,733 cells, 53.5%
+`top-06`_    pornic_rtr placement   0.0       0.0        25.6      0.149     n/a   32,449 cells
 `early-01`_  pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a
 `ci-01`_     rtr_port   global      n/a       n/a        n/a       0.099     n/a   3,027 cells, 53.4%
              (CI)       placement
@@ -45,3 +47,5 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 .. _top-05: top-05.rst
 .. _early-01: early-01.rst
 .. _ci-01: ci-01.rst
+.. _port-07: port-07.rst
+.. _top-06: top-06.rst
