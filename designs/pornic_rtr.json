@@ -248,7 +248,8 @@
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rtr_port"
   ],
   "platform": "asap7",
   "flow": {
