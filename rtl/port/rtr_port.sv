@@ -253,7 +253,7 @@ module rtr_port
       .wr_drained(),
       .rd_clk    (core_clock),
       .rd_rst_n  (core_rst_n),
-      .rd_en     (1'b1),
+      .rd_en     (rx_pop),
       .rd_data   (rx_rd_data),
       .rd_empty  (rx_rd_empty),
       .rd_ready  (rx_rd_ready)
