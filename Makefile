@@ -265,7 +265,7 @@ ci-flow:
 # levels, the partition's flow through global placement, and the early
 # sign-off of each level on what that flow and synthesis leave
 SIGNOFF := signoff
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 .PHONY: ci ci-function ci-early
 ci: ci-function ci-flow ci-early
 	@echo "ci: all checks passed"
@@ -277,3 +277,10 @@ ci-function:
 ci-early: ci-flow synth-top
 	$(SIGNOFF) run signoff/rtr_port.toml --early $(CI)/rtr_port.def --out $(BUILD)/signoff/ci-rtr_port-early
 	$(SIGNOFF) run signoff/pornic_rtr.toml --early $(TOP)/synth/pornic_rtr.v --out $(BUILD)/signoff/ci-pornic_rtr-early
+
+# Whole sign-off of both levels, the partition first. It needs every layout
+# stage of both levels, and today stops where the layout ends (placement).
+.PHONY: signoff
+signoff: place-top
+	$(SIGNOFF) run signoff/rtr_port.toml
+	$(SIGNOFF) run signoff/pornic_rtr.toml
