@@ -17,6 +17,12 @@ module rtr_tb;
   // A configuration write is certain to have landed this many core cycles after it was sent
   localparam int CONFIG_SETTLE = 580;
 
+  // A packet for an idle output must arrive within this many core cycles of its tail while another
+  // VC of its input waits for credits. The specification gives no figure for how long a waiting
+  // request holds the input, so the bound only requires progress. It allows a few tens of cycles
+  // for the request to give way, the 10-cycle pipeline and 8 phits, with a wide margin.
+  localparam int OVERTAKE_CYCLES = 300;
+
   logic core_clk;
   logic core_rst_n;
   logic scan_clk;
@@ -69,9 +75,9 @@ module rtr_tb;
   int unsigned seed;
   real period_ns;
   real rate_before[9];
+  bit vc_check;
 
-  // Scan stays idle in the functional mode
-  assign scan_clk = 1'b0;
+  // Scan clock runs in the functional mode, as on the chip, with scan held off
   assign scan_mode = 1'b0;
   assign scan_en = 1'b0;
   assign scan_in = '0;
@@ -136,6 +142,11 @@ module rtr_tb;
   rtr_tb_clock u_core_clock (
     .clock_id(5'(CORE_CLOCK)),
     .clk(core_clk)
+  );
+
+  rtr_tb_clock u_scan_clock (
+    .clock_id(5'(SCAN_CLOCK)),
+    .clk(scan_clk)
   );
 
   for (genvar i = 0; i < 8; i++) begin : g_port
@@ -399,8 +410,9 @@ module rtr_tb;
     end
   endtask
 
-  // Stop every consumer and offer each output VC 80 phits, of which exactly 64 must arrive.
-  // Two-phit packets at the end expose an excess credit that whole-packet allocation would hide.
+  // Stop every consumer and offer each output VC 128 phits, of which exactly 64 must arrive.
+  // Two-phit packets at the end expose an excess credit that whole-packet allocation would hide,
+  // and the 32 that wait in each input VC fill its packet queue.
   task automatic fill_check();
     rtr_tb_packet p;
     int supply[8][NUM_VCS];
@@ -415,12 +427,12 @@ module rtr_tb;
     foreach (supply[o, v]) supply[o][v] = 0;
     for (int s = 0; s < 8; s++) begin
       for (int v = 0; v < NUM_VCS; v++) begin
-        for (int k = 0; k < 19; k++) begin
+        for (int k = 0; k < 43; k++) begin
           p = env.route_packet(s, s ^ 1, k < 3 ? 16 : 2, v, TYPE_DATA);
           env.send(p);
         end
         group = vc_class(v) + 2 * int'(out_set(s, v, s ^ 1, cfg));
-        supply[s ^ 1][group] += 80;
+        supply[s ^ 1][group] += 128;
       end
     end
     wait_sources(6000);
@@ -438,6 +450,23 @@ module rtr_tb;
     foreach (env.link[i]) env.link[i].stall = 1'b0;
   endtask
 
+  // Every VC of every link carried data both ways
+  task automatic check_vc_use();
+    string line;
+    foreach (env.link[i]) begin
+      line = $sformatf("%s phits by VC, in:", port_name(i));
+      foreach (env.link[i].vc_phits_in[v]) line = {line, $sformatf(" %0d", env.link[i].vc_phits_in[v])};
+      line = {line, ", out:"};
+      foreach (env.link[i].vc_phits_out[v]) line = {line, $sformatf(" %0d", env.link[i].vc_phits_out[v])};
+      env.note(line);
+      foreach (env.link[i].vc_phits_in[v]) begin
+        if (env.link[i].vc_phits_in[v] == 0 || env.link[i].vc_phits_out[v] == 0) begin
+          env.error($sformatf("%s: VC %0d carried no traffic in one direction", port_name(i), v));
+        end
+      end
+    end
+  endtask
+
   // Let everything drain, then check what must hold at the end of every run
   task automatic finish_run();
     env.note("drain");
@@ -453,6 +482,7 @@ module rtr_tb;
     wait_sources(8000);
     wait_quiet(500, 20000);
     env.scoreboard.finish();
+    if (vc_check) check_vc_use();
     if (env.stopped) return;
 
     // Links resynchronized, buffers empty, every credit home
@@ -613,6 +643,7 @@ module rtr_tb;
     $display("FIGURE steady_end_ns %0.1f", $realtime);
     $display("FIGURE port_throughput_pct %0.2f", lowest);
     if (lowest < 90.0) env.error($sformatf("throughput collapsed to %0.2f%%", lowest));
+    vc_check = 1'b1;
     finish_run();
   endtask
 
@@ -665,6 +696,32 @@ module rtr_tb;
     end
   endtask
 
+  // Train two four-route histories toward their own ports, twice each, so each entry ends with
+  // confidence 2. Each probe then repeats one history and goes to probe_route instead, with the
+  // trained port's direction bit set and its H1 late, so a prediction leaves a KILL fragment on
+  // the trained port. A probe that waits for another probe's output is refuted before its grant
+  // and leaves none, so each source starts its probes at its own offset.
+  task automatic predict_alias(int source, int history[2][4], int follower[2], int probe_route,
+                               int offset, output rtr_tb_packet probes[2]);
+    rtr_tb_packet p;
+    for (int round = 0; round < 2; round++) begin
+      for (int h = 0; h < 2; h++) begin
+        foreach (history[h][k]) env.send(env.route_packet(source, history[h][k], 2, 0, TYPE_DATA));
+        env.send(env.route_packet(source, follower[h], 2, 0, TYPE_DATA));
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      foreach (history[h][k]) env.send(env.route_packet(source, history[h][k], 2, 0, TYPE_DATA));
+      p = env.route_packet(source, probe_route, 6, 0, TYPE_DATA);
+      p.clean[0][H0_DIRECTION_LSB + follower[h]] = 1'b1;
+      p.received[0] = p.clean[0];
+      p.gap[0] = h == 0 ? 6 + offset : 6;
+      p.gap[1] = 8;
+      env.send(p);
+      probes[h] = p;
+    end
+  endtask
+
   task automatic test_predict();
     configure(HOME, 8'hFC, 8'h03, 2'd2);
     env.note("predict: trained inputs meet packets bound elsewhere, and xp and xn do not predict");
@@ -681,7 +738,41 @@ module rtr_tb;
     if (env.scoreboard.speculative_kills == 0) begin
       env.error("predict: no mispredicted packet was forwarded, so no kill was exercised");
     end
+
+    predict_aliases();
     finish_run();
+  endtask
+
+  // The table index is h[7:0] ^ h[15:8], oldest route first below. On xp and xn, S S 4 S and
+  // S S 6 S (S straight through) index (4 ^ S) << 4 and (6 ^ S) << 4, which differ only in bit 5.
+  // On yn, 2 4 4 2 and 6 4 4 2 index 0x66 and 0x26, which differ only in bit 6. None of these
+  // histories occurs in the first part of the run.
+  task automatic predict_aliases();
+    rtr_tb_packet probes[3][2];
+    int sources[3];
+    int history[3][2][4];
+    int follower[3][2];
+    sources = '{0, 1, 3};
+    history[0] = '{'{1, 1, 4, 1}, '{1, 1, 6, 1}};
+    history[1] = '{'{0, 0, 4, 0}, '{0, 0, 6, 0}};
+    history[2] = '{'{2, 4, 4, 2}, '{6, 4, 4, 2}};
+    follower[0] = '{5, 7};
+    follower[1] = '{5, 7};
+    follower[2] = '{7, 5};
+    configure(HOME, 8'hFF, 8'h03, 2'd2);
+    env.note("predict: xp, xn and yn learn histories whose table indices differ in one bit");
+    foreach (sources[k]) predict_alias(sources[k], history[k], follower[k], sources[k] ^ 1, 48 * k, probes[k]);
+    wait_sources(20000);
+    wait_quiet(400, 8000);
+    foreach (sources[k]) begin
+      for (int h = 0; h < 2; h++) begin
+        if (probes[k][h].fragments == 0 || probes[k][h].fragment_port != follower[k][h]) begin
+          env.error($sformatf("predict: %s history %0d was not predicted toward %s (%s)", port_name(sources[k]),
+                              h, port_name(follower[k][h]), probes[k][h].describe()));
+        end
+      end
+    end
+    env.note("predict: each aliased history was checked for a prediction toward its own port");
   endtask
 
   task automatic crc_program(int source);
@@ -715,8 +806,8 @@ module rtr_tb;
   endtask
 
   task automatic test_crc();
-    configure(HOME, 8'hAA, 8'h00, 2'd2);
-    env.note("crc: flagged and bit-flipped H0, H1 and payload phits, with the odd ports predicting");
+    configure(HOME, 8'h55, 8'h00, 2'd2);
+    env.note("crc: flagged and bit-flipped H0, H1 and payload phits, with the even ports predicting");
     for (int s = 0; s < 8; s++) crc_program(s);
     wait_sources(20000);
     wait_quiet(400, 8000);
@@ -756,8 +847,73 @@ module rtr_tb;
     reset_core(2.5);
     measure(150, 400, "after", lowest);
     compare_rates("the core resets");
+    stale_check();
     fill_check();
     finish_run();
+  endtask
+
+  // Each input learns the history A A B A toward F. On the x, y and z inputs A is straight
+  // through, B the turn into the next dimension and F the opposite direction there. On the w
+  // inputs A is the NIC and B and F are straight through. The history indexes (A ^ B) << 4, which
+  // no route after a core reset touches before the fourth, because the history restarts from zero.
+  // A probe that repeats the history and goes to A, with its H1 late, must be predicted toward F
+  // before a core reset and must not be after it. The probes go 64 link cycles apart, after every
+  // input has finished its training, because a probe that waits for a busy output is refuted
+  // before its grant.
+  task automatic stale_program(int source, bit train, int offset, output rtr_tb_packet probe);
+    int route_a;
+    int route_b;
+    int trained;
+    rtr_tb_packet p;
+    if (port_dim(source) < 3) begin
+      route_a = source ^ 1;
+      route_b = 2 * (port_dim(source) + 1);
+      trained = route_b + 1;
+    end else begin
+      route_a = PORT_NIC;
+      route_b = source ^ 1;
+      trained = source ^ 1;
+    end
+    for (int round = 0; round < (train ? 5 : 1); round++) begin
+      env.send(env.route_packet(source, route_a, 2, 0, TYPE_DATA));
+      env.send(env.route_packet(source, route_a, 2, 0, TYPE_DATA));
+      env.send(env.route_packet(source, route_b, 2, 0, TYPE_DATA));
+      env.send(env.route_packet(source, route_a, 2, 0, TYPE_DATA));
+      if (train && round < 4) env.send(env.route_packet(source, trained, 2, 0, TYPE_DATA));
+    end
+    p = env.route_packet(source, route_a, 6, 0, TYPE_DATA);
+    p.clean[0][H0_DIRECTION_LSB + trained] = 1'b1;
+    p.received[0] = p.clean[0];
+    p.gap[0] = 6 + offset;
+    p.gap[1] = 8;
+    env.send(p);
+    probe = p;
+  endtask
+
+  task automatic stale_check();
+    rtr_tb_packet trained_probe[8];
+    rtr_tb_packet cleared_probe[8];
+    env.mode = MODE_IDLE;
+    wait_sources(4000);
+    wait_quiet(200, 6000);
+    env.note("reset: every input learns a history, then a core reset must clear it");
+    for (int s = 0; s < 8; s++) stale_program(s, 1'b1, 64 * s, trained_probe[s]);
+    wait_sources(4000);
+    wait_quiet(200, 6000);
+    reset_core(2.5);
+    for (int s = 0; s < 8; s++) stale_program(s, 1'b0, 64 * s, cleared_probe[s]);
+    wait_sources(4000);
+    wait_quiet(200, 6000);
+    for (int s = 0; s < 8; s++) begin
+      if (trained_probe[s].fragments == 0) begin
+        env.error($sformatf("%s: %s was not predicted before the core reset", port_name(s), trained_probe[s].describe()));
+      end
+      if (cleared_probe[s].fragments > 0) begin
+        env.error($sformatf("%s: %s was predicted from a table entry that the core reset cleared", port_name(s),
+                            cleared_probe[s].describe()));
+      end
+    end
+    env.note("reset: each history was predicted before the core reset and not after it");
   endtask
 
   // Resets land on a saturated link, so its first cycle after the reset carries a transfer
@@ -786,6 +942,11 @@ module rtr_tb;
     cycles(150);
     saturate(120);
     reset_rx(6, 1.0, 1'b0);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    env.link[1].withhold_wants = 5;
+    reset_rx(1, 10.0, 1'b0);
     measure(150, 400, "after", lowest);
     compare_rates("the receive resets");
     fill_check();
@@ -810,6 +971,10 @@ module rtr_tb;
     cycles(150);
     saturate(120);
     reset_tx(4, 1.0, 1'b0);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    reset_tx(3, 10.0, 1'b0);
     measure(150, 400, "after", lowest);
     compare_rates("the transmit resets");
     fill_check();
@@ -873,10 +1038,65 @@ module rtr_tb;
     wait_links(3000, "the held answer");
     if (env.link[7].requests_seen < seen + 2) env.error("credits: wn's request was not repeated after the time-out");
 
+    overtake();
+
     measure(150, 400, "after", lowest);
     compare_rates("the credit faults");
     fill_check();
     finish_run();
+  endtask
+
+  // Four 16-phit packets from xp take every credit of xn's VC 0, and the fifth waits at the
+  // head of xp's VC 0. A packet on xp's VC 1 for the idle yp must still leave.
+  task automatic overtake();
+    rtr_tb_packet p;
+    int waited;
+    env.mode = MODE_IDLE;
+    wait_sources(4000);
+    wait_quiet(200, 6000);
+    env.note("credits: xn stops consuming, xp's VC 0 waits for it and VC 1 goes to yp");
+    env.link[1].stall = 1'b1;
+    for (int k = 0; k < 6; k++) env.send(env.route_packet(0, 1, 16, 0, TYPE_DATA));
+    waited = 0;
+    while (env.link[1].occupancy[0] < VC_SLOTS && waited < 2000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (env.link[1].occupancy[0] < VC_SLOTS) env.error("credits: xn's VC 0 did not fill");
+    cycles(100);
+    p = env.route_packet(0, 2, 8, 1, TYPE_DATA);
+    env.send(p);
+    wait_sent(p, 2000);
+    waited = 0;
+    while (p.state != PKT_DELIVERED && waited < OVERTAKE_CYCLES) begin
+      cycles(4);
+      waited += 4;
+    end
+    if (p.state != PKT_DELIVERED) begin
+      env.error($sformatf("credits: %s waits behind a packet for the stalled xn", p.describe()));
+    end else begin
+      env.note($sformatf("credits: xp's VC 1 packet reached yp within %0d cycles of its tail", waited));
+    end
+    env.link[1].stall = 1'b0;
+  endtask
+
+  // With requests stalled at the ejection, xp sends 96 two-phit requests to the NIC. The
+  // 128-entry ejection buffer takes 64 and xp's VC 0 the other 32, so every packet must leave the
+  // neighbour and its last credit for that VC must be spent.
+  task automatic nic_fill();
+    env.mode = MODE_IDLE;
+    wait_sources(6000);
+    wait_quiet(200, 6000);
+    env.note("nic_class: requests stall while xp fills the request ejection buffer and its own VC 0");
+    env.nic.stall[0] = 1'b1;
+    repeat (96) env.send(env.route_packet(0, PORT_NIC, 2, 0, TYPE_DATA));
+    wait_sources(1500);
+    cycles(100);
+    if (env.link[0].credits[0] != 0) begin
+      env.error($sformatf("nic_class: xp's neighbour still holds %0d credits of VC 0 with the buffers full",
+                          env.link[0].credits[0]));
+    end
+    env.nic.stall[0] = 1'b0;
   endtask
 
   task automatic test_nic_class();
@@ -900,6 +1120,7 @@ module rtr_tb;
     if (response_rate < 40.0) env.error("nic_class: responses are held up behind stalled requests");
     if (env.nic.inject_phits[1] == start_inject) env.error("nic_class: response injection stopped");
     env.nic.stall[0] = 1'b0;
+    nic_fill();
     finish_run();
   endtask
 
@@ -993,6 +1214,8 @@ module rtr_tb;
   endtask
 
   task automatic test_random();
+    logic [7:0] address[$];
+    logic [31:0] data[$];
     logic [15:0] coord;
     coord = 16'(env.rng.next());
     configure(coord, 8'(env.rng.next()), 8'(env.rng.next()), 2'(env.rng.range(1, 3)));
@@ -1012,8 +1235,18 @@ module rtr_tb;
       end
       env.nic.ready_percent[0] = env.rng.chance(30) ? env.rng.range(10, 90) : 100;
       env.nic.ready_percent[1] = env.rng.chance(30) ? env.rng.range(10, 90) : 100;
+
+      // Invert DATELINE early, so every output uses both VC sets. The write waits behind the
+      // NIC's own backlog and the stalled ejection, so it can take a microsecond to land.
+      if (step == 2) begin
+        address = '{REG_DATELINE};
+        data = '{32'(~env.target.dateline)};
+        env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+        env.note("random: DATELINE inverted during traffic");
+      end
       cycles(200);
     end
+    vc_check = 1'b1;
     finish_run();
   endtask
 
@@ -1036,8 +1269,9 @@ module rtr_tb;
     env.seed = seed;
     env.rng = new(seed);
 
-    // Clocks: core from the plusarg, receive at +200 ppm, transmit at 1 GHz
+    // Clocks: core from the plusarg, receive at +200 ppm, transmit at 1 GHz, scan at 250 MHz
     env.clock_period[CORE_CLOCK] = period_ns;
+    env.clock_period[SCAN_CLOCK] = 4.0;
     for (int i = 0; i < 8; i++) begin
       env.clock_period[RX_CLOCK + i] = 1.0 / 1.0002;
       env.clock_period[TX_CLOCK + i] = 1.0;

@@ -17,7 +17,8 @@ package rtr_tb_pkg;
   localparam int CORE_CLOCK = 0;
   localparam int RX_CLOCK = 1;
   localparam int TX_CLOCK = 9;
-  localparam int NUM_CLOCKS = 17;
+  localparam int SCAN_CLOCK = 17;
+  localparam int NUM_CLOCKS = 18;
 
   // Faults a sender puts on one phit
   localparam int FAULT_NONE = 0;
@@ -64,6 +65,11 @@ package rtr_tb_pkg;
   // Neighbour timing in link cycles
   localparam int NEIGHBOUR_TIMEOUT = 256;
   localparam int WANT_PERIOD = 64;
+
+  // The router repeats WANT every 64 core cycles. Its messages cross the credit FIFO into the
+  // transmit clock, which moves each one by a few link cycles.
+  localparam int ROUTER_WANT_CYCLES = 64;
+  localparam real WANT_TOLERANCE_NS = 4.0;
 
   // A configuration write takes effect at most this long after its packet's tail was sent
   localparam real CONFIG_SPREAD_NS = 500.0;
@@ -141,6 +147,7 @@ package rtr_tb_pkg;
     // Results
     int state;
     int fragments;
+    int fragment_port;
     bit resync_cut;
     bit receiver_dropped;
     int out_ports[$];
@@ -481,6 +488,7 @@ package rtr_tb_pkg;
       if (kind == FRAG_KILL) begin
         kill_fragments++;
         p.fragments++;
+        p.fragment_port = port;
         if (phits.size() >= p.length) begin
           env.error($sformatf("%s: KILL after the whole %s", where, p.describe()));
         end
@@ -614,6 +622,12 @@ package rtr_tb_pkg;
     int resyncs_done;
     int wants_seen;
     int kills_seen;
+    longint vc_phits_in[NUM_VCS];
+    longint vc_phits_out[NUM_VCS];
+
+    // WANTs left unanswered on purpose, and when each arrived
+    int withhold_wants;
+    real want_times[$];
     int timeouts;
 
     function new(rtr_tb_env owner, int index);
@@ -863,6 +877,7 @@ package rtr_tb_pkg;
         cycle_bit_error = 1'b1;
       end
       credits[v]--;
+      vc_phits_in[v]++;
       if (i == 0) begin
         p.t_first = $realtime;
         p.started = 1'b1;
@@ -1033,6 +1048,14 @@ package rtr_tb_pkg;
           env.error($sformatf("%s: WANT from a router whose receive side was not reset", name()));
         end
         want_after_reset = 1'b1;
+
+        // Hold back the request for a few WANTs, then check how often they came
+        if (withhold_wants > 0) begin
+          want_times.push_back($realtime);
+          withhold_wants--;
+          if (withhold_wants > 0) return;
+          check_want_interval();
+        end
         start_exchange("WANT from the router");
         return;
       end
@@ -1078,6 +1101,24 @@ package rtr_tb_pkg;
       end else begin
         collected = 0;
       end
+    endfunction
+
+    function void check_want_interval();
+      real expected;
+      real interval;
+      string line;
+      expected = real'(ROUTER_WANT_CYCLES) * env.clock_period[CORE_CLOCK];
+      line = $sformatf("%s: WANT intervals (expected %0.1f ns):", name(), expected);
+      for (int i = 1; i < want_times.size(); i++) begin
+        interval = want_times[i] - want_times[i - 1];
+        line = {line, $sformatf(" %0.1f", interval)};
+        if (interval < expected - WANT_TOLERANCE_NS || interval > expected + WANT_TOLERANCE_NS) begin
+          env.error($sformatf("%s: WANT repeated after %0.1f ns, expected every %0d core cycles (%0.1f ns)",
+                              name(), interval, ROUTER_WANT_CYCLES, expected));
+        end
+      end
+      env.note(line);
+      want_times.delete();
     endfunction
 
     function void finish_resync();
@@ -1160,6 +1201,7 @@ package rtr_tb_pkg;
         return;
       end
       data_phits++;
+      vc_phits_out[v]++;
       if (request_due) begin
         env.error($sformatf("%s: data phit before the RESYNC_REQ that must follow a reset", name()));
         request_due = 1'b0;
