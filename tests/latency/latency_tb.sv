@@ -3,12 +3,13 @@
 // Probes into the design. They name the RTL's internal instances and signals, so change
 // them here, or define all six on the simulator's command line, when the RTL names differ.
 // The read probe is the core-side read enable of port xp's receive FIFO, whose entry appears
-// on the data probe RX_READ_DELAY cycles later. The write probe is the write enable of port
-// xn's transmit FIFO, with its entry in the same cycle. An entry may hold the phit at any
-// position, up to 128 bits wide.
+// on the data probe RX_READ_DELAY cycles later. The FIFO shows its head entry on rd_data before
+// the read, so the data probe is the register that the read loads. The write probe is the write
+// enable of port xn's transmit FIFO, with its entry in the same cycle. An entry may hold the
+// phit at any position, up to 128 bits wide.
 `ifndef LATENCY_RX_READ
 `define LATENCY_RX_READ        dut.u_port_xp.u_rx_fifo.rd_en
-`define LATENCY_RX_DATA        dut.u_port_xp.u_rx_fifo.rd_data
+`define LATENCY_RX_DATA        dut.u_port_xp.ph_data
 `define LATENCY_RX_READ_DELAY  1
 `define LATENCY_TX_WRITE       dut.u_port_xn.u_output.u_tx_fifo.wr_en
 `define LATENCY_TX_DATA        dut.u_port_xn.u_output.u_tx_fifo.wr_data
