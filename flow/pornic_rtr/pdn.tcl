@@ -14,7 +14,32 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+
+# M7 straps in pairs, 24 pairs to each partition step of a row and a pair
+# centred on every partition. Each copy then sees the same grid, and the
+# middle of each partition, where its whole current is taken to enter in the
+# drop analysis, lies 0.336 um from a strap of either supply.
+set block [ord::get_db_block]
+set partition_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rtr_port"} {
+        lappend partition_x [[$inst getBBox] xMin]
+        set partition_width [[$inst getMaster] getWidth]
+    }
+}
+set partition_x [lsort -integer -unique $partition_x]
+set partition_step [expr {[lindex $partition_x 1] - [lindex $partition_x 0]}]
+if {$partition_step % 24 != 0} {
+    error "pdn: partition step of $partition_step database units has no whole strap pitch"
+}
+set units [$block getDefUnits]
+set strap_pitch [expr {double($partition_step / 24) / $units}]
+set partition_middle [expr {double([lindex $partition_x 0] + $partition_width / 2) / $units}]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $units}]
+set strap_offset [expr {fmod($partition_middle - 0.336 - $core_x, $strap_pitch)}]
+puts [format "pdn: M7 pairs every %.3f um from %.3f um, centred on partitions at %.3f um" \
+    $strap_pitch $strap_offset $partition_middle]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -15,3 +15,7 @@ include $(PROJECT_ROOT)/flow/common/route.mk
 # partitions
 export PRE_CTS_TCL = $(FLOW)/pornic_rtr/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW)/pornic_rtr/clock_post.tcl
+
+# The top's hold repair may use the delay cells, which the platform keeps
+# out of the layout
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
