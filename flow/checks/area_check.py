@@ -96,7 +96,10 @@ def measure(components, masters, args):
     hold = [cell for cell in cells if re.fullmatch(args.hold_pattern, cell["name"])]
     hold_area = sum(area(cell) for cell in hold)
     hold_share = 100.0 * hold_area / cell_area
-    kinds = sorted({cell["master"] for cell in hold})
+    kind_area = {}
+    for cell in hold:
+        kind_area[cell["master"]] = kind_area.get(cell["master"], 0.0) + area(cell)
+    kinds = sorted(kind_area, key=lambda kind: -kind_area[kind])
     judge(hold_share < args.hold_max,
           f"hold buffers {hold_share:.2f}% of cell area ({len(hold)} cells, {hold_area:.1f} of {cell_area:.1f} um2"
           f"{', ' + ' '.join(kinds[:6]) if kinds else ''}), limit under {args.hold_max:.0f}%")
