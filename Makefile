@@ -409,7 +409,7 @@ signoff: finish-top $(PORT)/views/rtr_port.lef
 	@status=0; \
 	$(SIGNOFF) run signoff/rtr_port.toml || status=1; \
 	$(SIGNOFF) run signoff/pornic_rtr.toml || status=1; \
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) scan-shift four-state four-state-netlist \
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) scan-shift shift-paths four-state four-state-netlist \
 	    bench-latency flat-timing clock-check area-check || status=1; \
 	exit $$status
 

@@ -9,7 +9,7 @@ SIM_PORT_ODB ?= $(PORT_RESULTS)/3_place.odb
 SIM_TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 SIM_MEMORY_MODELS := rtl/macros/fakeram7_256x32.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/fakeregfile_128x64.sv
 
-.PHONY: scan-shift four-state four-state-netlist
+.PHONY: scan-shift shift-paths four-state four-state-netlist
 
 # Netlist of a database without supplies and physical cells, in a folder
 # named after its stage: database, level
@@ -41,6 +41,21 @@ scan-shift:
 	    --netlist $(call sim_netlist,$(SIM_TOP_ODB),pornic_rtr) \
 	    --netlist $(call sim_netlist,$(SIM_PORT_ODB),rtr_port) || status=1; \
 	if [ $$status -eq 0 ]; then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; fi; \
+	exit $$status
+
+# Proof of the shift-mode hold exceptions of both levels on their netlists,
+# each also shown to fail on damaged copies
+SHIFT_PATHS = python3 -B tests/scan/shift_paths.py --flow-home $(FLOW_HOME) \
+    $(foreach model,$(SIM_MEMORY_MODELS),--memory-model $(model))
+shift-paths:
+	$(call write_sim_netlist,$(SIM_PORT_ODB),rtr_port)
+	$(call write_sim_netlist,$(SIM_TOP_ODB),pornic_rtr)
+	@status=0; \
+	$(SHIFT_PATHS) --self-test --top rtr_port --netlist $(call sim_netlist,$(SIM_PORT_ODB),rtr_port) || status=1; \
+	$(SHIFT_PATHS) --self-test --top pornic_rtr --partition rtr_port \
+	    --netlist $(call sim_netlist,$(SIM_TOP_ODB),pornic_rtr) \
+	    --netlist $(call sim_netlist,$(SIM_PORT_ODB),rtr_port) || status=1; \
+	if [ $$status -eq 0 ]; then echo "shift-paths: PASS"; else echo "shift-paths: FAIL"; fi; \
 	exit $$status
 
 # Four-state reset run of the RTL, also shown to fail with one register out

@@ -57,11 +57,12 @@ set resets [get_ports {core_rst_n *_rx_rst_n *_tx_rst_n}]
 set_max_delay 700 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
-# In shift mode the partitions' data inputs from the spine reach only the
-# functional data inputs of scan flip-flops, which take their scan inputs,
-# and the first stages of synchronizers. The partition's own shift
-# constraints give those no hold check from other registers, and the paths
-# from the top's registers to these pins get none either. Every scan input,
-# and every path from a port, keeps its check.
+# In shift mode the partitions' data inputs from the spine reach, through
+# logic, memories and flip-flops off the chains, only functional data inputs
+# of scan flip-flops and enables of clock gates, which scan_en overrides. The
+# paths from the top's registers to these pins therefore get no hold check,
+# as the partition's own shift constraints give none to such inputs. Every
+# scan input, and every path from a port, keeps its check. make shift-paths
+# proves this on the netlists of both levels.
 set partition_data_pins [get_pins {u_port_*/sa_* u_port_*/xb_in_* u_port_*/cfg_*} -filter "direction == input"]
 set_false_path -hold -from [all_registers] -to $partition_data_pins

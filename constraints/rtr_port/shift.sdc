@@ -59,7 +59,9 @@ foreach reset {core_rst_n rx_rst_n tx_rst_n} {
 # functional data input holds nothing in this mode, and the synchronizers'
 # first stages are on no chain and feed only such data inputs. Their hold
 # checks from other registers are false. Every scan input, and every path
-# from a port, keeps its check.
+# from a port, keeps its check. make shift-paths proves both on the netlist:
+# every SE comes from scan_en, and no first stage reaches a scan input, an
+# enable, a clock pin or a scan output.
 set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == D"]
 set_false_path -hold -from [all_registers] -to $scan_data_pins
 set_false_path -hold -from [all_registers] -to [get_pins *.u_first/D]
