@@ -54,7 +54,13 @@ The settings are in ``flow/common/route.mk`` and the hooks in
 5. At the top, the scan clock, which the functional constraints hold at 0,
    is made a clock of its own for the tree builder, so that it gets a tree
    to the eight partitions' ``scan_clk`` pins against their views'
-   insertion. Its buffers are then held against later repairs too.
+   insertion. The tree builder takes the scan input of the top's own
+   multiplexer for a sink, so the top's tree below it would come on top of
+   the partitions' insertion. That input is therefore moved up its chain of
+   buffers until the top's registers see the scan clock when the
+   partitions' registers do, taken as the pin's arrival plus the mean of
+   the slow view's shortest and longest clock tree path. The scan clock's
+   buffers are then held against later repairs too.
 6. The rows of the skew schedule are applied (below).
 7. The layout constraints are read again with the tree built, so that the
    port budgets count from the mean clock arrival at the registers, and
@@ -108,20 +114,20 @@ Measured trees
 
 The figures below are from the flat timing of both levels at the slow
 corner, with the extracted parasitics of both (``make flat-timing
-clock-check``, run top-09). Each sink is taken midway between its early
+clock-check``, run top-10). Each sink is taken midway between its early
 and late arrival.
 
 ======================== ============== ============ ============== ========
 Clock                    Insertion      Limit        Skew           Limit
 ======================== ============== ============ ============== ========
-``core_clk``             438.7 ps       595 ps       61.5 ps        100 ps
-``<p>_rx_clk``           178.6-179.4 ps 350 ps       6.1 ps         80 ps
-``<p>_tx_clk``           130.2-130.6 ps 350 ps       2.8 ps         80 ps
+``core_clk``             462.2 ps       595 ps       58.7 ps        100 ps
+``<p>_rx_clk``           178.1-178.4 ps 350 ps       6.1 ps         80 ps
+``<p>_tx_clk``           130.2-130.4 ps 350 ps       2.8 ps         80 ps
 ``rx_in_*`` offset       -51.8 ps       -50 +/- 20   712 sinks      150 ps
 ======================== ============== ============ ============== ========
 
 The latest core-clock sink is the read clock of a NIC ejection memory, and
-the unscheduled sinks of both levels span 377.2 to 438.7 ps. The
+the unscheduled sinks of both levels span 403.5 to 462.2 ps. The
 partition's own tree takes about 200 ps of that from its pin (the
 ``max_clock_tree_path`` arc of its slow view).
 
@@ -134,10 +140,12 @@ data inputs or on synchronizers' first stages, whose values the chains
 never use, and the shift constraints give those no hold check from other
 registers.
 
-The top's shift mode is not balanced yet. Its own registers see the scan
-clock later than the partitions' registers do, and sign-off reads two
-shift-mode hold misses from that at the fast corner: 703 of the transmit
-outputs by up to 22.7 ps, and one path from a partition into the allocator
-by 10.1 ps (run top-09). Delaying the scan clock into the partitions' pins
-by the difference, as the partition does at its multiplexers, is the fix
-that comes next.
+The top's shift mode is balanced in step 5. Without that step the top's
+registers saw the scan clock about 75 ps after the partitions' registers at
+the fast corner, and sign-off read two shift-mode hold misses from it: 703
+of the transmit outputs by up to 22.7 ps, and one path from a partition into
+the allocator by 10.1 ps (run top-09). At the clock tree stage the
+partitions' registers see the scan clock at 647.9 ps and the top's at
+745.9 ps. Five of the tree builder's buffers ahead of the multiplexer are
+taken out, which brings the top's registers to 642.2 ps, and shift mode
+then meets hold with 8.4 ps at the fast corner (run top-10).

@@ -277,7 +277,7 @@ M5     0.120        2.70        both       over each memory, across its
                                            M4 supply rails
 M6     0.288        5.40        both       straps, the partition's supply
                                            pins
-M7     0.544        10.80       top        straps over the whole die, the
+M7     0.544        4.662       top        straps over the whole die, the
                                            top's supply pins
 ====== ============ =========== ========== ===============================
 
@@ -285,6 +285,19 @@ The M7 straps land on the partitions' M6 supply pins. The V6 cuts are drawn
 0.34 um apart, because the cuts that the grid generator places by default
 break the deck's spacing rule. Signals route on M2 to M6 in the partition
 and on M2 to M7 at the top.
+
+The M7 straps come in VSS and VDD pairs, 24 pairs to the partition step of
+111.888 um, and ``flow/pornic_rtr/pdn.tcl`` derives the pitch and offset
+from the placed partitions, so that a pair is centred on every partition
+and all eight copies see the same grid. Static drop analysis takes a
+hardened partition's current into the middle of each of its M6 supply
+pins, so the straps next to that line carry nearly all of it. With the
+first grid, 10.8 um straps that fell up to 5.9 um from that line, the top
+read 2.70% of drop on VDD, 17 mV at the middle of ``u_port_wn`` (run top-09).
+With the pairs centred, every partition reads 5.3 mV (0.84%), and the worst
+point of the top is 8.3 mV (1.32%) at a clock buffer beside the NIC
+memories (run top-10). The partition's own drop, 0.89%, adds to the top's
+share, and the two stay within 3%.
 
 Scan
 ----

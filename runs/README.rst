@@ -49,6 +49,8 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 `top-09`_    pornic_rtr sign-off    +30.3     0.0        +8.8,     5         0     5,835 um2
                         open                             -22.7
                                                          (shift)
+`top-10`_    pornic_rtr sign-off    +40.1     0.0        +8.4      120       0     5,874 um2
+                        PASS
 ============ ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
@@ -73,3 +75,4 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 .. _top-07: top-07.rst
 .. _top-08: top-08.rst
 .. _top-09: top-09.rst
+.. _top-10: top-10.rst

@@ -58,7 +58,7 @@ gates and the scheduled receive registers included, which the schedule
 lists), 0 router and 0 DRC faults (13,982 markers in rules that stock
 blocks break too), branch coverage 99.7%, mutants 93.3%.
 
-pornic_rtr (run top-09)
+pornic_rtr (run top-10)
 -----------------------
 
 .. code-block:: text
@@ -66,54 +66,50 @@ pornic_rtr (run top-09)
    PASS  lock         2 of 2 items passed
    PASS  design       14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    6 of 6 items passed
+   PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
-   PASS  bench        31 of 31 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  coverage     6 of 6 items passed
-   PASS  crossings    5 of 5 items passed
-   PASS  gatesim      22 of 22 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
-   OPEN  slack        40 of 42 items passed
-           fail output_hold/shift/FF: -0.022724 ns (at least 0), u_port_wn/tx_phit[39] to wn_tx_phit[39]; 703 of 808 endpoints miss
-           fail hold/shift/FF: -0.010081 ns (at least 0), u_port_xn/sa_hold to u_alloc.sa_drained[1]$_SDFF_PP0_/D; 1 of 10990 endpoints miss
+   PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  rtl          6 of 6 items passed
-   PASS  power        20 of 20 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  lvs          7 of 7 items passed
-   OPEN  ir           0 of 2 items passed
-           fail drop/VDD: 2.7032 % (at most 1.5), 17 mV at u_port_wn (397.44, 49.323)
-           fail drop/VSS: 2.719 % (at most 1.5), 17.1 mV at u_port_wn (397.44, 49.707)
-   PASS  mutants      2 of 2 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  clocks       10 of 10 items passed
+   PASS  bench        31 of 31 items passed
+   PASS  power        20 of 20 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  coverage     6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
    PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          37 of 37 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
    PASS  levels       1 of 1 items passed
    PASS  goals        1 of 1 items passed
-   SIGNOFF OPEN pornic_rtr (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
-
-Both open checks stand in ``signoff/pending`` with their cause.
+   SIGNOFF PASS pornic_rtr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ======== ====== ============ ===========
 Mode     Corner Setup slack  Hold slack
 ======== ====== ============ ===========
-func     SS     +30.3 ps     +29.0 ps
-func     TT     +170.6 ps    +16.7 ps
-func     FF     +232.8 ps    +8.8 ps
-shift    SS     +251.8 ps    +29.0 ps
-shift    TT     +388.6 ps    +16.7 ps
-shift    FF     +464.5 ps    -22.7 ps
+func     SS     +40.1 ps     +24.6 ps
+func     TT     +188.6 ps    +14.3 ps
+func     FF     +235.7 ps    +8.4 ps
+shift    SS     +371.5 ps    +24.6 ps
+shift    TT     +468.3 ps    +14.3 ps
+shift    FF     +520.2 ps    +8.4 ps
 ======== ====== ============ ===========
 
 Other figures: 23,081 synthesized cells at the top and 153,404 over both
-levels, cell area 5,834.5 um2 at the top, power 377.1 mW on the workload at
-SS, IR drop 2.72% (17.1 mV), 0 router and 0 DRC faults (85,486 markers in
+levels, cell area 5,874.2 um2 at the top, power 378.0 mW on the workload at
+SS, IR drop 1.32% (8.3 mV), 0 router and 0 DRC faults (92,439 markers in
 rules that stock blocks break too, on 221 of 1,104 windows), branch
-coverage 99.5%, mutants 93.3% (control 85%).
+coverage 99.5%, mutants 93.3% (control 85%). The exceptions check notes
+that the shift-mode false hold paths need the project's own proof, which
+``make shift-paths`` gives.
