@@ -259,10 +259,9 @@ pass (the scan shift simulation, the four-state simulation after reset,
 flat timing across both levels, and the targets that the command does not
 measure).
 
-Both levels pass their whole sign-off (runs port-10 and top-10), and
-``signoff/pending`` is empty. The README says which commit its figures come
-from and whether a ``make signoff`` from a clean checkout has confirmed
-them. On every change CI runs the ``lock``,
+The design is signed off: one ``make signoff`` from a clean checkout gave
+SIGNOFF PASS at both levels and passed the project's own checks (run
+release-01), and ``signoff/pending`` is empty. The README names the commit. On every change CI runs the ``lock``,
 ``design``, ``bench``, ``mutants`` and ``coverage`` checks at both levels,
 the partition's flow through global placement with its checks, and the
 early sign-off of each level. ``make signoff`` builds both levels to GDS,

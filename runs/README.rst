@@ -16,42 +16,45 @@ and holds the main figures of the last whole run of each level, against
 which sign-off's ``record`` check compares later runs.
 ``signoff-excerpts.rst`` holds short excerpts of those runs.
 
-============ ========== =========== ========= ========== ========= ========= ===== ======================
-Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)
-============ ========== =========== ========= ========== ========= ========= ===== ======================
-`port-01`_   rtr_port   placement   -113.1    -3,965.3   -0.04     n/a       n/a   2,477 synthesized
-`port-02`_   rtr_port   placement   -24.1     -72.7      21.3      0.099     n/a   2,988 cells, 59.0%
-`port-03`_   rtr_port   placement   -18.5     -55.2      21.7      0.099     n/a   2,967 cells, 58.7%
-`sweep-01`_  both       synthesis   n/a       n/a        n/a       n/a       n/a   2,512 to 3,272 a
-                                                                                   partition, 3,234 top
-`top-01`_    pornic_rtr placement   -38.1     -4,253.8   21.2      0.100     n/a   4,459 cells
-`top-02`_    pornic_rtr placement   -139.6    -29,671.9  20.7      0.097     n/a   not kept
-`port-04`_   rtr_port   placement   0.0       0.0        22.1      0.099     n/a   2,954 cells, 60.2%
-`top-03`_    pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   4,527 cells
-`top-03`_    pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   4,510 cells
-`port-05`_   rtr_port   placement   0.0       0.0        n/a       0.099     n/a   3,042 cells, 55.0%
-`port-06`_   rtr_port   placement   0.0       0.0        22.1      0.100     n/a   3,034 cells, 53.5%
-`top-04`_    pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   not kept
-`top-04`_    pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   not kept
-`top-05`_    pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   4,886 cells
-`port-07`_   rtr_port   placement   0.0       0.0        20.9      n/a       n/a   17,733 cells, 53.5%
-`top-06`_    pornic_rtr placement   0.0       0.0        25.6      0.149     n/a   32,449 cells
-`early-01`_  pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a
-`ci-01`_     rtr_port   global      n/a       n/a        n/a       0.099     n/a   3,027 cells, 53.4%
-             (CI)       placement
-`port-08`_   rtr_port   clock tree  -140.7    -128,628.9 +10.0     n/a       n/a   +0.7% by repair
-`port-09`_   rtr_port   sign-off    0.0       0.0        -98.0     0         0     3,219 um2
-                        (first)                          (shift)
-`top-07`_    pornic_rtr clock tree  0.0       0.0        +10.0     n/a       n/a   3,228 hold buffers
-`top-08`_    pornic_rtr routed      n/a       n/a        n/a       3         2, 0  n/a
-`port-10`_   rtr_port   sign-off    +38.2     0.0        +6.1      0         0     3,156 um2, 55.5%
-                        PASS
-`top-09`_    pornic_rtr sign-off    +30.3     0.0        +8.8,     5         0     5,835 um2
-                        open                             -22.7
-                                                         (shift)
-`top-10`_    pornic_rtr sign-off    +40.1     0.0        +8.4      120       0     5,874 um2
-                        PASS
-============ ========== =========== ========= ========== ========= ========= ===== ======================
+============== ========== =========== ========= ========== ========= ========= ===== ======================
+Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)
+============== ========== =========== ========= ========== ========= ========= ===== ======================
+`port-01`_     rtr_port   placement   -113.1    -3,965.3   -0.04     n/a       n/a   2,477 synthesized
+`port-02`_     rtr_port   placement   -24.1     -72.7      21.3      0.099     n/a   2,988 cells, 59.0%
+`port-03`_     rtr_port   placement   -18.5     -55.2      21.7      0.099     n/a   2,967 cells, 58.7%
+`sweep-01`_    both       synthesis   n/a       n/a        n/a       n/a       n/a   2,512 to 3,272 a
+                                                                                     partition, 3,234 top
+`top-01`_      pornic_rtr placement   -38.1     -4,253.8   21.2      0.100     n/a   4,459 cells
+`top-02`_      pornic_rtr placement   -139.6    -29,671.9  20.7      0.097     n/a   not kept
+`port-04`_     rtr_port   placement   0.0       0.0        22.1      0.099     n/a   2,954 cells, 60.2%
+`top-03`_      pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   4,527 cells
+`top-03`_      pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   4,510 cells
+`port-05`_     rtr_port   placement   0.0       0.0        n/a       0.099     n/a   3,042 cells, 55.0%
+`port-06`_     rtr_port   placement   0.0       0.0        22.1      0.100     n/a   3,034 cells, 53.5%
+`top-04`_      pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   not kept
+`top-04`_      pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   not kept
+`top-05`_      pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   4,886 cells
+`port-07`_     rtr_port   placement   0.0       0.0        20.9      n/a       n/a   17,733 cells, 53.5%
+`top-06`_      pornic_rtr placement   0.0       0.0        25.6      0.149     n/a   32,449 cells
+`early-01`_    pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a
+`ci-01`_       rtr_port   global      n/a       n/a        n/a       0.099     n/a   3,027 cells, 53.4%
+               (CI)       placement
+`port-08`_     rtr_port   clock tree  -140.7    -128,628.9 +10.0     n/a       n/a   +0.7% by repair
+`port-09`_     rtr_port   sign-off    0.0       0.0        -98.0     0         0     3,219 um2
+                          (first)                          (shift)
+`top-07`_      pornic_rtr clock tree  0.0       0.0        +10.0     n/a       n/a   3,228 hold buffers
+`top-08`_      pornic_rtr routed      n/a       n/a        n/a       3         2, 0  n/a
+`port-10`_     rtr_port   sign-off    +38.2     0.0        +6.1      0         0     3,156 um2, 55.5%
+                          PASS
+`top-09`_      pornic_rtr sign-off    +30.3     0.0        +8.8,     5         0     5,835 um2
+                          open                             -22.7
+                                                           (shift)
+`top-10`_      pornic_rtr sign-off    +40.1     0.0        +8.4      120       0     5,874 um2
+                          PASS
+`release-01`_  both       make        +38.2,    0.0        +6.1,     0, 120    0     as port-10 and
+                          signoff     +40.1                +8.4                        top-10
+                          PASS
+============== ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
 .. _port-02: port-02.rst
@@ -76,3 +79,4 @@ Run          Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC
 .. _top-08: top-08.rst
 .. _top-09: top-09.rst
 .. _top-10: top-10.rst
+.. _release-01: release-01.rst
