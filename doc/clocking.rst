@@ -64,7 +64,12 @@ The settings are in ``flow/common/route.mk`` and the hooks in
 6. The rows of the skew schedule are applied (below).
 7. The layout constraints are read again with the tree built, so that the
    port budgets count from the mean clock arrival at the registers, and
-   setup and then hold are repaired at both corners.
+   setup and then hold are repaired at both corners. At the top, the hold
+   repair may also use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+   because most of its hold buffers sit on the receive inputs and a delay
+   cell gives nearly twice a buffer's delay for its area. The top's hold
+   buffers fell from 9.17% to 5.93% of its cell area with them (runs
+   top-09 and top-10).
 
 The clock tree stage of the partition takes about 30 s and that of the
 top about 5 minutes on eight threads.
