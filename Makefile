@@ -378,6 +378,7 @@ ci-flow:
 	done
 	$(call equivalence,$(CI),rtr_port,$(PORT_RTL),$(PORT_MACROS))
 	$(PORT_CHECK) --def $(CI)/rtr_port.def --settings $(CI)/floorplan.mk
+	$(SHIFT_PATHS) --self-test --top rtr_port --netlist $(CI)/rtr_port.v
 	@echo "ci: flow PASS"
 
 # Continuous integration: sign-off of the sources and the bench at both
