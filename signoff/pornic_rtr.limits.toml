@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_port_throughput_pct"
 min = 99.0
+
+# Outline at RTL freeze: 451.872 x 237.600 um, from the partitions and 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 107365

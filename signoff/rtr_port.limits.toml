@@ -47,3 +47,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 100.224 x 88.560 um, from the partition's 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8876
