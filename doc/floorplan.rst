@@ -202,7 +202,9 @@ North and south strips          4.320 um each  link port buffers, 4 um rounded u
 Spine                           51.840 um      33.6 um NIC memory and a 2.16 um
                                                halo each side, rounded up to
                                                38.88 um, then six 2.16 um row
-                                               groups for the crossbar buses
+                                               groups for the crossbar buses,
+                                               split above and below the
+                                               memories
 Die width                       451.872 um     11.664 + 4 x 100.224 + 3 x 11.664
                                                + 4.32
 Die height                      237.600 um     2 x 4.32 + 2 x 88.56 + 51.84
@@ -239,10 +241,14 @@ w           347.328      ``wp``       ``wn``
 
 The north row starts at y = 144.72 um and the south row at y = 4.32 um, so
 the spine runs from 92.88 um to 144.72 um. The four NIC memories stand in
-the east end of the spine, 2.16 um above its floor, with the same
-inward-facing arrangement as the VC buffers, in a 96 um stretch that ends
-6.48 um short of the east edge. That lane carries the NIC port nets past
-the last memory. Each memory then moves by up to four sites so that the
+the east end of the spine, 8.64 um above its floor and 9.6 um below its
+ceiling, with the same inward-facing arrangement as the VC buffers, in a
+96 um stretch that ends 6.48 um short of the east edge. That lane carries
+the NIC port nets past the last memory. The crossbar edges of ``wp`` and
+``wn`` lie under the memories, so each gets a channel of M2, M4 and M6
+along them. With the memories on the spine's floor, the pins of ``wn`` had
+a 2.16 um strip to leave by, and the global router overflowed most of its
+120 gcell edges there (run top-11). Each memory then moves by up to four sites so that the
 nearest core M5 strap pair falls 1.08 um beyond its pin edge, inside the
 power grid's halo, and so that its pin column lies halfway between two M5
 tracks. A pin column a few nm off a track left hundreds of routing faults

@@ -27,9 +27,10 @@ channel = snap_down(12.0, x_grid)
 west_margin = channel
 
 # Spine: the unrotated NIC memories with a 2.16 um halo above and below,
-# then six row groups for the horizontal buses of the crossbar. The memories
-# block M1 to M4, so the buses that pass them to the w slices and the NIC
-# ports need M2 and M4 tracks beside them as well as M6 above them.
+# then six row groups for the horizontal buses of the crossbar, split above
+# and below the memories. The memories block M1 to M4, so the buses that
+# pass them to the w slices and the NIC ports need M2 and M4 tracks beside
+# them as well as M6 above them.
 halo = 2.16
 bus_rows = 6
 spine = snap_up(nic_height + 2 * halo, y_grid) + bus_rows * y_grid

@@ -50,16 +50,22 @@ foreach inst $partitions {
     }
 }
 
-# Stand the NIC memories in the east end of the spine, flush with its floor
-# less a halo, pins facing the NIC logic in the gaps. The west pair is
-# mirrored so that its pins face east. The gaps are about 21 um wide and a
-# 6.48 um lane stays free along the east edge for the NIC ports, because
-# with 15.5 um gaps and the last memory against the edge the router could
-# not reach every memory pin.
+# Stand the NIC memories in the east end of the spine, pins facing the NIC
+# logic in the gaps. The west pair is mirrored so that its pins face east.
+# The gaps are about 21 um wide and a 6.48 um lane stays free along the east
+# edge for the NIC ports, because with 15.5 um gaps and the last memory
+# against the edge the router could not reach every memory pin.
 set memories [lmap pair [lsort -dictionary -index 0 $memories] { lindex $pair 1 }]
 set memory_width [ord::dbu_to_microns [[[lindex $memories 0] getMaster] getWidth]]
+set memory_height [ord::dbu_to_microns [[[lindex $memories 0] getMaster] getHeight]]
 set spine_bottom [expr {$strip + $partition_height}]
-set y [expr {$spine_bottom + 2.16}]
+
+# Centre the memories in the spine on a row group. The crossbar pins of wp
+# and wn lie under them, and with the memories on the spine's floor the
+# pins of wn had only a 2.16 um strip of M2 and M4 to leave by, which the
+# global router overflowed.
+set row_group 2.16
+set y [expr {$spine_bottom + floor(($spine - $memory_height) / 2 / $row_group) * $row_group}]
 set region 96.0
 set gap [expr {($region - 4 * $memory_width) / 3}]
 set east_edge [expr {$die_right - 1.08 - 6.48}]
