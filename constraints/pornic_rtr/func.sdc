@@ -97,11 +97,22 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 # core, one receive, one transmit), then the top's two core chains. In this
 # mode they carry no data, and the wires from the east partitions to the scan
 # pins on the west edge take most of the cycle, so 20% lies outside.
+#
+# The link-clock registers of a chain sit in the partition, whose timing view
+# hides them, so the top counts their inputs from the clock port, about
+# 170 ps (receive) and 125 ps (transmit) ahead of the flat timing, which
+# counts from those registers. The layout flow adds that lag, so that it
+# buffers the long scan wires for what the flat timing measures.
+set link_lag {core 0.0 rx 0.0 tx 0.0}
+if {[info exists scan_en_free]} {
+    set link_lag {core 0.0 rx 170.0 tx 125.0}
+}
 set chain 0
 foreach link $links {
     foreach {clock period} [list core_clk $core_period core_clk $core_period \
             ${link}_rx_clk $rx_period ${link}_tx_clk $tx_period] {
-        set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period}] [get_ports scan_in[$chain]]
+        set lag [dict get $link_lag [lindex [split $clock _] end-1]]
+        set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period + $lag}] [get_ports scan_in[$chain]]
         set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in[$chain]]
         set_output_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period}] [get_ports scan_out[$chain]]
         set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out[$chain]]
