@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: synth-port floorplan-port place-port check-port abstract-port cts-port route-port eco-port finish-port \
     views-port synth-top floorplan-top \
-    place-top cts-top route-top eco-top finish-top sweep timing pictures final-pictures \
+    place-top cts-top route-top eco-top finish-top sweep timing pictures final-pictures congestion-pictures \
     ci-flow FORCE
 .DEFAULT_GOAL := place-top
 
@@ -206,7 +206,9 @@ ECO_FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t
 
 # Repair of the partition's routing
 eco-port: $(PORT)/eco.done
-$(PORT)/eco.done: $(PORT)/route.done flow/eco/route_repair.tcl
+$(PORT)/stamps/eco: FORCE
+	@$(STAMP) $@ flow/eco/route_repair.tcl -- "$(ECO_FILL_CELLS)"
+$(PORT)/eco.done: $(PORT)/route.done $(PORT)/stamps/eco
 	$(call route_repair,$(PORT),$(PORT_RESULTS),rtr_port,M6)
 	touch $@
 
@@ -288,7 +290,9 @@ $(TOP)/route.done: $(TOP)/cts.done $(TOP)/stamps/route
 
 # Repair of the top's routing
 eco-top: $(TOP)/eco.done
-$(TOP)/eco.done: $(TOP)/route.done flow/eco/route_repair.tcl
+$(TOP)/stamps/eco: FORCE
+	@$(STAMP) $@ flow/eco/route_repair.tcl -- "$(ECO_FILL_CELLS)"
+$(TOP)/eco.done: $(TOP)/route.done $(TOP)/stamps/eco
 	$(call route_repair,$(TOP),$(TOP_RESULTS),pornic_rtr,M7)
 	touch $@
 
@@ -348,6 +352,20 @@ pictures: $(PORT)/place.done $(TOP)/place.done
 final-pictures: $(PORT)/finish.done $(TOP)/finish.done
 	$(call picture,$(PICTURE_LEFS),$(PORT)/final/rtr_port.def,$(PORT)/final.png,0.15)
 	$(call picture,$(PICTURE_LEFS) $(PORT)/views/rtr_port.lef,$(TOP)/final/pornic_rtr.def,$(TOP)/final.png,0.4)
+
+# The global router's congested edges over the top's spine, as the first
+# global route and the last incremental one after repair left them
+TOP_REPORTS := $(TOP)/reports/asap7/pornic_rtr/base
+PYTHON_EXE ?= python3
+define congestion_picture
+	$(PYTHON_EXE) flow/checks/congestion_picture.py --def $(TOP)/cts/pornic_rtr.def \
+	    $(foreach lef,$(PICTURE_LEFS) $(PORT)/views/rtr_port.lef,--lef $(lef)) \
+	    --report $(TOP_REPORTS)/$(1).rpt --spine --title "$(2)" --png $(TOP)/$(1).png
+endef
+
+congestion-pictures: $(TOP)/route.done
+	$(call congestion_picture,congestion,global route)
+	$(call congestion_picture,congestion_post_recover_power,global route after repair)
 
 # CI flow of the partition: synthesis, floorplan, scan swap, global placement
 # and stitching in a clean folder, then the checks of the placed database,
@@ -411,7 +429,7 @@ signoff: finish-top $(PORT)/views/rtr_port.lef
 	$(SIGNOFF) run signoff/rtr_port.toml || status=1; \
 	$(SIGNOFF) run signoff/pornic_rtr.toml || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) scan-shift shift-paths four-state four-state-netlist \
-	    bench-latency flat-timing clock-check area-check || status=1; \
+	    bench-latency flat-timing clock-check area-check power-report || status=1; \
 	exit $$status
 
 # Project checks that sign-off does not make: scan shift and four-state

@@ -1,6 +1,6 @@
 # Project checks of both levels
 
-.PHONY: flat-timing flat-self-test clock-check area-check project-checks
+.PHONY: flat-timing flat-self-test clock-check area-check project-checks power-report
 
 include $(PROJECT_ROOT)/tools/checks.mk
 
@@ -132,3 +132,29 @@ area-check: $(PORT_EXPORT)/rtr_port.v $(TOP_EXPORT)/pornic_rtr.v
 	exit $$status
 
 project-checks: flat-timing flat-self-test clock-check area-check
+
+# Power of each routed level at the slow and typical corners, with one
+# toggle rate on every net, so that two layouts of a level compare alike.
+# Sign-off's power check gives the figure on the workload.
+POWER := $(CHECKS)/power
+POWER_ACTIVITY ?= 0.1
+define power_session
+	@mkdir -p $(POWER)
+	@POWER_ODB=$(1) POWER_SPEF=$(2) POWER_SDC=$(PROJECT_ROOT)/constraints/$(3)/func.sdc \
+	POWER_LIBS="$(call cell_libs,$(4)) $(5)" POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	POWER_OUT=$(POWER)/$(3)_$(6).rpt \
+	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/checks/power.tcl > $(POWER)/$(3)_$(6).log 2>&1 \
+	    || { tail -n 20 $(POWER)/$(3)_$(6).log; exit 1; }
+	@awk -v name="$(3) $(6)" '$$1 == "Macro" { macro = $$4 } $$1 == "Total" { total = $$5; leakage = $$4 } \
+	    END { if (total == "") { print "power: " name ": no total in the report"; exit 1 } \
+	          printf "power: %-10s %-7s total %.2f mW, leakage %.4f mW, cells without memories %.4f mW\n", \
+	              "$(3)", "$(6)", total * 1e3, leakage * 1e3, (leakage - macro) * 1e3 }' \
+	    $(POWER)/$(3)_$(6).rpt | tee -a $(POWER)/summary.txt
+endef
+
+power-report: $(CHECK_PORT_ODB) $(CHECK_TOP_ODB)
+	@rm -f $(POWER)/summary.txt
+	$(call power_session,$(CHECK_PORT_ODB),$(CHECK_PORT_SPEF),rtr_port,SS,$(call macro_libs,$(PORT_MACROS)),slow)
+	$(call power_session,$(CHECK_PORT_ODB),$(CHECK_PORT_SPEF),rtr_port,TT,$(call macro_libs,$(PORT_MACROS)),typical)
+	$(call power_session,$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF),pornic_rtr,SS,$(call macro_libs,$(TOP_MACROS)) $(PORT)/views/rtr_port_slow.lib,slow)
+	$(call power_session,$(CHECK_TOP_ODB),$(CHECK_TOP_SPEF),pornic_rtr,TT,$(call macro_libs,$(TOP_MACROS)) $(PORT)/views/rtr_port_typical.lib,typical)
