@@ -76,3 +76,8 @@ reason = "The transmit clock (1.0 GHz) is slower than the core clock (1.125 GHz)
 module = "rtr_nic_credit"
 text = ["assign send_count = (pending[pick] > RETURN_LIMIT)", "end else if (pending[c] > RETURN_LIMIT)"]
 reason = "Each class frees at most 16 entries a cycle (one read and a killed fragment of at most 15 phits), and a class that is not picked while it waits is picked in the next cycle, so a pending count never passes 32. The limit of 64 a RETURN is never reached. Nothing is freed before the answers after a core reset, because the ejection buffers are empty and no output has credits for the NIC."
+
+[[coverage.exclude]]
+module = "rtr_alloc"
+text = ["if (owed[o][v][CREDIT_W]) begin"]
+reason = "An output VC's credits never fall below its debt, which is the permits on their way and the owner's remaining phits. A grant needs room for the whole packet, each permit moves one phit from the remainder to the permits on their way before it takes the credit, and a RETURN only adds. An ANSWER reports the receiver's free entries less its pending returns, which is at least the count it replaces, because every phit that the counter spent either reached the receiver, which discards a cut fragment at the request, or was dropped at the held output. The NIC output gets its 127 credits only after reset, when it has no owner."
