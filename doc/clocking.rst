@@ -119,20 +119,20 @@ Measured trees
 
 The figures below are from the flat timing of both levels at the slow
 corner, with the extracted parasitics of both (``make flat-timing
-clock-check``, run top-10). Each sink is taken midway between its early
+clock-check``, run top-11). Each sink is taken midway between its early
 and late arrival.
 
 ======================== ============== ============ ============== ========
 Clock                    Insertion      Limit        Skew           Limit
 ======================== ============== ============ ============== ========
-``core_clk``             462.2 ps       595 ps       58.7 ps        100 ps
-``<p>_rx_clk``           178.1-178.4 ps 350 ps       6.1 ps         80 ps
-``<p>_tx_clk``           130.2-130.4 ps 350 ps       2.8 ps         80 ps
+``core_clk``             401.3 ps       595 ps       44.2 ps        100 ps
+``<p>_rx_clk``           178.1-178.3 ps 350 ps       6.1 ps         80 ps
+``<p>_tx_clk``           130.2-130.5 ps 350 ps       2.8 ps         80 ps
 ``rx_in_*`` offset       -51.8 ps       -50 +/- 20   712 sinks      150 ps
 ======================== ============== ============ ============== ========
 
-The latest core-clock sink is the read clock of a NIC ejection memory, and
-the unscheduled sinks of both levels span 403.5 to 462.2 ps. The
+The latest core-clock sink is the read clock of a NIC injection memory, and
+the unscheduled sinks of both levels span 357.1 to 401.3 ps. The
 partition's own tree takes about 200 ps of that from its pin (the
 ``max_clock_tree_path`` arc of its slow view).
 
@@ -150,7 +150,7 @@ registers saw the scan clock about 75 ps after the partitions' registers at
 the fast corner, and sign-off read two shift-mode hold misses from it: 703
 of the transmit outputs by up to 22.7 ps, and one path from a partition into
 the allocator by 10.1 ps (run top-09). At the clock tree stage the
-partitions' registers see the scan clock at 647.9 ps and the top's at
-745.9 ps. Five of the tree builder's buffers ahead of the multiplexer are
-taken out, which brings the top's registers to 642.2 ps, and shift mode
-then meets hold with 8.4 ps at the fast corner (run top-10).
+partitions' registers see the scan clock at 628.5 ps and the top's at
+729.5 ps. Five of the tree builder's buffers ahead of the multiplexer are
+taken out, which brings the top's registers to 630.0 ps, and shift mode
+then meets hold with 8.9 ps at the fast corner (run top-11).
