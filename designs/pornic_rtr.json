@@ -239,7 +239,8 @@
       "+test=nic_class",
       "+test=config",
       "+test=ppm",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=kill_order"
     ],
     "timescale": "1ps/1ps"
   },

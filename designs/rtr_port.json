@@ -99,7 +99,8 @@
       "+test=nic_class",
       "+test=config",
       "+test=ppm",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=kill_order"
     ],
     "timescale": "1ps/1ps",
     "instance": "dut.u_port_xp"

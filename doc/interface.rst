@@ -294,6 +294,8 @@ The outcome below holds wherever two requests can meet on one resource.
      - Outcome
    * - Two inputs on one output
      - The allocator grants one input by round robin per output, and the other keeps its request. The granted packet becomes the output's current or next owner. A next owner's permits start only after the current owner's last permit or its KILL phit
+   * - Two VCs of one input
+     - The input requests one packet at a time. A speculative request for an arriving header is made as soon as no request is held, and otherwise the input takes its VCs in round robin, starting after the VC it last took in that order. A request that is not granted is held for 16 core cycles and then gives way to the next VC in that order that holds a packet, and the waiting packet is requested again in its turn. A speculative request whose route is not known yet is held until it is. While the oldest packet of one VC waits for credits, a packet on another VC for a free output therefore leaves as from an idle input once the waiting request has been held that long. Two packets of equal length on that VC, sent back to back while no third VC holds a packet, leave two cycles more than the hold apart, because the request is replaced in the cycle after the first grant and the second grant is registered
    * - Lookup and update on the pattern table's single port
      - They do not meet. The update of a computed route takes the port in cycle A, and the lookup for the next packet follows in cycle B
    * - A kill racing a tail

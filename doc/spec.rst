@@ -223,6 +223,11 @@ packet is a stray if D[p^1] is clear while it still has to travel in
 or if its route is port p itself (a U-turn). Strays and malformed packets
 are dropped, and killed if connected. No register counts them.
 
+The first of these rules drops no packet that the others keep. A packet
+that meets it with no lower dimension left is routed in ``dim(p)``, where
+D[p^1] is clear, so it is a U-turn when D[p] is set and malformed when
+D[p] is clear. No test at the ports can therefore see the rule on its own.
+
 Ports whose ``PREDICT_EN`` bit is clear forward only after route
 computation. Disabling prediction on the dateline ports of each ring
 bounds how far a stray can travel, in the same way as the paper's
@@ -275,6 +280,12 @@ tag-matched, its confidence is at least ``PREDICT_THRESHOLD``, the veto
 allows it, its H0 was clean and no other speculation of the partition is
 unconfirmed. Otherwise the packet waits for its route. A VC's next packet
 is not requested while its current packet is an unconfirmed speculation.
+The oldest packet means that every earlier phit of the VC has been read
+and that the VC holds no dropped packet's region or kill. A speculation
+also does not start in the cycle in which a route update is sent to the
+table, in the cycle after a speculative packet failed its route check, or
+while the allocator may still grant a speculative request that it saw in
+the previous cycle.
 
 Pipeline
 --------
@@ -312,6 +323,20 @@ if the output partition held them. The output partition relays the credit
 messages that arrive from downstream (``sa_credit_*``) and holds its link
 for a credit exchange (``sa_hold``).
 
+A grant needs room on the output VC for the whole packet after the phits
+that the output's owner still has to send and the permits in flight, as
+measured in the previous cycle. An output grants nothing in the cycle
+after a grant, after its owner's last permit, after a killed connection
+ends or after a credit answer.
+
+Each input has a single request (``sa_req_*``) that its VCs share. A
+request that waits for a credit or an output VC gives way to the input's
+other VCs after a fixed hold, so that a busy output never blocks the other
+VCs of an input and with them the other traffic class. A speculative
+request stays until its route is known, because nothing could confirm a
+grant that arrived after it was withdrawn. The order and the hold are
+given in the interface document, section Where requests meet.
+
 Mispredict loop
 ~~~~~~~~~~~~~~~
 
@@ -337,7 +362,9 @@ partition has withdrawn, or of a speculation that its compare has already
 refuted, is answered by ``sa_kill`` in the cycle after the grant arrives. A
 confirm that is due at the grant also goes out in that cycle. The next
 request is prepared both with and without a grant, so back-to-back packets
-are still requested without a gap.
+are still requested without a gap. A request that is replaced while the
+allocator may still grant it keeps its VC out of the new request for one
+cycle, so a packet is never requested twice.
 
 Kill and replay
 ---------------
@@ -350,7 +377,8 @@ Pointer     Meaning
 wr          next entry to write
 rd          next entry to read for a permit
 start       first phit of the VC's unconfirmed speculation, otherwise equal to rd
-free        oldest entry not yet returned upstream. It follows start in each cycle
+free        oldest entry not yet returned upstream. It follows start in each cycle, except
+            inside a dead region (see below)
 =========== ======================================================================================
 
 Entries between free and start have been read on a confirmed route and are
@@ -395,6 +423,15 @@ discarded and its credit returned at once. A bad H1 that carries the tail
 starts no such discard. The free pointer only moves forward, so no entry
 is returned twice.
 
+A drop in the cycle in which the mispredict kill of the same packet goes
+out is taken back at once, because that kill has already ended its
+connection. A VC that holds a dead region or a queued kill requests no
+packet and starts no speculation until rd and free have passed the region.
+``sa_avail`` counts a phit written in the same cycle, but leaves a
+take-back out for one cycle. This is safe, because no connection can ask
+for those phits. In the cycle after a connection ends, its KILL phit takes
+the output's select, and no permit to that output is issued in that cycle.
+
 ``sa_kill`` carries one kill per cycle, in this order of priority:
 
 #. the kill for a grant of a withdrawn or refuted request, in the cycle
@@ -408,11 +445,17 @@ marked at once and only its kill is delayed. When an upstream KILL or a bad
 H1 of a speculative packet arrives in the cycle in which its route
 matches, the confirm goes out and the drop's kill follows a cycle or more
 later. The entries read before the confirm are freed by it, and the free
-pointer does not return to them when the kill is applied. This order was
-exercised by random simulation (200 seeds of the ``random`` run) and by
-the ``predict`` run, but it was not model-checked. The pipeline model
-below checks the first rules, in which the compare had priority and the
-kill won over the confirm.
+pointer does not return to them when the kill is applied.
+
+A kill for a grant or a queued kill can go out in the cycle of a confirm,
+but a mispredict never goes out with a confirm. A grant, a permit, a drop
+and one kill or confirm can all fall in one cycle. When packets are dropped
+by upstream KILLs and bad H1s, a mispredict waits only behind the kill for
+a grant, and for one cycle at most. A RESYNC_REQ, which drops the open
+packet of every VC at once, was not model-checked with this order. The
+pipeline model (section Model checking) follows
+this order cycle by cycle, and the ``kill_order`` run of the testbench
+drives each of these meetings through the ports.
 
 Upstream of an output, the downstream router discards a fragment at the
 KILL phit and returns its credits. At the NIC the ejection buffer commits a
@@ -486,10 +529,16 @@ samples ``nic_ej_ready`` into a register.
 
 Injection has one 128-phit buffer per class. A packet is requested when its
 tail is in (store and forward), is routed from its H1 with ``COORD`` and is
-never speculative. Ejection has one buffer per class. A packet becomes
-visible to the NIC only when its tail is written, and a KILL rewinds the
-write pointer to its first phit. The credits of output 8 are the free
-entries of the ejection buffers.
+never speculative. A packet whose tail does not come on the phit that its
+H0 length gives, or that runs past 16 phits, is dropped at its tail.
+
+Ejection has one 128-phit buffer per class. A packet becomes visible to the
+NIC only when its tail is written, and a KILL rewinds the write pointer to
+its first phit. Output 8 starts with 127 credits for each class, one fewer
+than the buffer holds, so that the count fits the 7-bit credit field. The
+first two phits of each class wait in registers ahead of the NIC, and their
+entries are returned as they leave the buffer. The router therefore holds
+129 phits of a class that the NIC does not take.
 
 Configuration packets
 ---------------------
@@ -513,16 +562,18 @@ Model checking
 --------------
 
 The credit exchange and the kill and replay rules were model-checked with
-rumur before the RTL was written. ``make model`` runs both models with four
+rumur before the RTL was written, and the pipeline model was later brought
+to the kill order as built. ``make model`` runs both models with four
 threads and a limit of five minutes each.
 
 ============ =========================================================================== ============ ========= =========
 Model        Size                                                                        States       Time      Result
 ============ =========================================================================== ============ ========= =========
-link.m       one direction of one link, 2 VCs of 2 entries, 2-phit packets, 3-slot       4,287,056    186 s     pass
+link.m       one direction of one link, 2 VCs of 2 entries, 2-phit packets, 3-slot       4,287,056    119 s     pass
              channels, every reset of both ends and bit errors at any time
-pipeline.m   one input partition and the allocator, VC 0 with every feature, VC 1 with   1,370,560    86 s      pass
-             non-speculative 3-phit packets, 4 entries per VC, 2 outputs of 3 credits
+pipeline.m   one input partition and the allocator as built, VC 0 with every             1,579,621    154 s     pass
+             feature, VC 1 with non-speculative 3-phit packets, 4 entries and 2
+             descriptors per VC, 2 outputs of 3 credits
 ============ =========================================================================== ============ ========= =========
 
 The link model checks that no buffer overflows, that credits equal the
@@ -539,19 +590,55 @@ WANT is repeated only while none is in flight. A request may be repeated
 at any time, which covers the repeat at each ignored header after a core
 reset.
 
-The pipeline model runs cycle by cycle with the tables, pointers,
-connections, permits and slice selects above. It checks that no permit
-reads beyond wr or reads another packet's phit, that no entry is freed
-before its packet is confirmed, that each packet reaches its own output
-whole, once and in order, that no fragment lacks its KILL, and that input
-and output credits equal the entries in use. A liveness property (the
-pipeline always empties) passed in a separate run of 500 s, which is too
-long for ``make model``. The model leaves out strays, malformed routes,
-bad H0, the hold and the transmit FIFO slots, and it gives VC 1 no
-speculation to stay within five minutes. The hold is covered by the link
-model. The model takes the grant in the cycle it arrives and gives the
-compare priority at the kill port. The RTL registers the grant first and
-orders the kills as section Kill and replay describes.
+The pipeline model follows the RTL cycle by cycle with its tables. For
+each VC these are the framing, the four pointers with the dead region and
+the position of the last take-back, the descriptor queue and the queued
+kill. The partition adds the speculation, the request, the request that
+the allocator saw and the registered grant. In the allocator they are the
+current and queued connection, the owner and successor of each output, the
+room and credit registers and the select pipeline to the slices. Pointers
+count modulo twice the depth, as in the RTL. The kills, the permits in the
+kill cycle, the rewind and the holds are those of sections Prediction,
+Pipeline and Kill and replay.
+
+The model checks that no permit reads beyond the readable phits or a freed
+entry, that every slice select finds its phit, that each packet reaches
+its own output whole, once and in order, that no fragment lacks its KILL
+and no KILL its fragment, that input and output credits equal the entries
+in use, and that free never passes the start of an unconfirmed
+speculation. It also checks the RTL's own assertions on pointers, kills,
+confirms and grants. From each state in which the upstream has finished
+its packets, it runs the pipeline with no new packet, prediction or
+contention for up to 48 cycles and requires every packet delivered and
+every buffer and connection empty. Every other state reaches such a state
+by the same cycles, so this shows that the pipeline never deadlocks.
+
+To stay within five minutes, the model leaves out the following:
+
+* other inputs at the allocator, so a grant waits only for this input's
+  own connections and the output's room,
+* the hold, the transmit FIFO slots and the discard of a cut connection,
+  which the link model covers, and RESYNC_REQ and WANT,
+* bad H0 and flagged payload phits. Strays and malformed routes take the
+  path of a bad H1, which is modelled,
+* more than one output VC per output,
+* speculation on VC 1, and packets on VC 1 other than clean 3-phit ones.
+
+A prediction is free on every head that may speculate and always names
+output 0, and packets go to either output, so it hits or misses. The cycle in which a
+route update makes the prediction stale is left out, which allows more
+speculations than the RTL makes. A request that has been held may give way
+in any later cycle, where the RTL waits 16 cycles. Freed entries reach the
+upstream's credits in the same cycle, and the downstream returns a credit
+in each cycle.
+
+Brought to the RTL, the model found no counterexample. Two runs on the way
+failed on faults of the model itself: a request gave way in the cycle after
+it was loaded, which the RTL's hold never allows, and an invariant asked
+free to stay at the start of a dead region, which a confirm in the drop's
+cycle correctly passes (case P2 below). With drops by upstream KILLs and
+bad H1s, the model never reaches a mispredict that waits behind a queued
+kill.
 
 The models found the following, and each row is covered by a bench test:
 
@@ -591,20 +678,22 @@ The models found the following, and each row is covered by a bench test:
    * - P1
      - A mispredict and a drop on another VC need the single kill port in
        one cycle
-     - in the model, priority of the compare, and the arriving phit waits.
-       The RTL marks the drop at once and sends the kills in the order of
-       section Kill and replay
+     - the drop is marked at once and its kill is queued, and the kills go
+       out in the order of section Kill and replay. Model-checked as built
    * - P2
      - A confirm and a drop of the same packet fall in one cycle
-     - in the model, the kill wins. In the RTL the confirm goes out and the
-       drop's kill follows
+     - the confirm goes out and frees the phits read so far, and the drop's
+       kill follows. Model-checked as built
 
-Mutations of the pipeline model confirm the other rules. Without the held
-last permit a mispredict finds no connection after the tail has gone to
-the predicted port. Without the refund the output credits drift (the RTL
-takes the credit at the slice instead, after the kill). With free
-passing start an entry of a speculation is freed, and without subtracting
-the previous permit from ``sa_avail`` a permit reads beyond wr.
+Cases P1 and P2 are driven through the ports by the ``kill_order`` run.
+Mutations of the pipeline model confirm the rules. Without the held last
+permit a kill meets the last permit, with free passing start the replay
+starts behind free, and without subtracting the previous permit from
+``sa_avail`` a permit reads beyond the readable phits. With the queued kills
+ahead of the kill for a grant, or with a mispredict issued while the kill
+for a grant holds the port, the pipeline does not drain. Rewinding in the
+first cycle in which a mispredict is wanted, before its kill goes out,
+changes no outcome in the model.
 
 Two choices were made where the models allowed either. RETURNs for phits
 dropped in WANT are not sent, because the answer covers them. An answer

@@ -24,6 +24,12 @@ package rtr_ref_pkg;
 
   localparam int H0_DIRECTION_LSB = 47;
 
+  // Request hold at an input
+  // The request is replaced in the cycle after a grant and the grant is registered, so two
+  // back-to-back packets that pass a waiting VC are granted two cycles more than the hold apart.
+  localparam int REQUEST_HOLD_CYCLES = 16;
+  localparam int PASSING_GAP_CYCLES = REQUEST_HOLD_CYCLES + 2;
+
   localparam logic [7:0] REG_COORD = 8'h01;
   localparam logic [7:0] REG_PREDICT_EN = 8'h02;
   localparam logic [7:0] REG_DATELINE = 8'h03;

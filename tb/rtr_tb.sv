@@ -17,11 +17,8 @@ module rtr_tb;
   // A configuration write is certain to have landed this many core cycles after it was sent
   localparam int CONFIG_SETTLE = 580;
 
-  // A packet for an idle output must arrive within this many core cycles of its tail while another
-  // VC of its input waits for credits. The specification gives no figure for how long a waiting
-  // request holds the input, so the bound only requires progress. It allows a few tens of cycles
-  // for the request to give way, the 10-cycle pipeline and 8 phits, with a wide margin.
-  localparam int OVERTAKE_CYCLES = 300;
+  // Two delays from a link input to the NIC differ by up to a core cycle at the receive FIFO
+  localparam real CROSSING_SLACK_CYCLES = 1.5;
 
   logic core_clk;
   logic core_rst_n;
@@ -623,6 +620,34 @@ module rtr_tb;
     wait_links(4000, "the transmit reset");
   endtask
 
+  // The transmit clock of a port stops in traffic, so its transmit FIFO fills, and the neighbour
+  // asks for a credit exchange meanwhile. The router writes its request behind the data in the
+  // FIFO, so the request must follow soon after the clock runs again, long before the 512-cycle
+  // time-out that would repeat a lost one.
+  task automatic tx_clock_stop(int port);
+    int seen;
+    int waited;
+    seen = env.link[port].requests_seen;
+    env.note($sformatf("%s: transmit clock stops, and the neighbour sends WANT meanwhile", port_name(port)));
+    env.clock_running[TX_CLOCK + port] = 1'b0;
+    cycles(60);
+    env.link[port].send_want();
+    cycles(100);
+    env.clock_running[TX_CLOCK + port] = 1'b1;
+    waited = 0;
+    while (env.link[port].requests_seen == seen && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (env.link[port].requests_seen == seen) begin
+      env.error($sformatf("%s: no RESYNC_REQ within %0d cycles of the transmit clock's restart", port_name(port),
+                          waited));
+    end else begin
+      env.note($sformatf("%s: RESYNC_REQ %0d cycles after the transmit clock's restart", port_name(port), waited));
+    end
+    wait_links(3000, "the stopped transmit clock");
+  endtask
+
   // Tests
   task automatic test_workload();
     real lowest;
@@ -702,7 +727,7 @@ module rtr_tb;
   // the trained port. A probe that waits for another probe's output is refuted before its grant
   // and leaves none, so each source starts its probes at its own offset.
   task automatic predict_alias(int source, int history[2][4], int follower[2], int probe_route,
-                               int offset, output rtr_tb_packet probes[2]);
+                               int offset, output rtr_tb_packet probes[2], output rtr_tb_packet hit);
     rtr_tb_packet p;
     for (int round = 0; round < 2; round++) begin
       for (int h = 0; h < 2; h++) begin
@@ -710,12 +735,19 @@ module rtr_tb;
         env.send(env.route_packet(source, follower[h], 2, 0, TYPE_DATA));
       end
     end
+
+    // A probe that goes where the first history was trained is a hit, which raises its confidence to 3
+    foreach (history[0][k]) env.send(env.route_packet(source, history[0][k], 2, 0, TYPE_DATA));
+    hit = env.route_packet(source, follower[0], 6, 0, TYPE_DATA);
+    hit.gap[0] = 6 + offset;
+    hit.gap[1] = 8;
+    env.send(hit);
     for (int h = 0; h < 2; h++) begin
       foreach (history[h][k]) env.send(env.route_packet(source, history[h][k], 2, 0, TYPE_DATA));
       p = env.route_packet(source, probe_route, 6, 0, TYPE_DATA);
       p.clean[0][H0_DIRECTION_LSB + follower[h]] = 1'b1;
       p.received[0] = p.clean[0];
-      p.gap[0] = h == 0 ? 6 + offset : 6;
+      p.gap[0] = 6;
       p.gap[1] = 8;
       env.send(p);
       probes[h] = p;
@@ -749,6 +781,7 @@ module rtr_tb;
   // histories occurs in the first part of the run.
   task automatic predict_aliases();
     rtr_tb_packet probes[3][2];
+    rtr_tb_packet hits[3];
     int sources[3];
     int history[3][2][4];
     int follower[3][2];
@@ -761,10 +794,13 @@ module rtr_tb;
     follower[2] = '{7, 5};
     configure(HOME, 8'hFF, 8'h03, 2'd2);
     env.note("predict: xp, xn and yn learn histories whose table indices differ in one bit");
-    foreach (sources[k]) predict_alias(sources[k], history[k], follower[k], sources[k] ^ 1, 48 * k, probes[k]);
+    foreach (sources[k]) predict_alias(sources[k], history[k], follower[k], sources[k] ^ 1, 48 * k, probes[k], hits[k]);
     wait_sources(20000);
     wait_quiet(400, 8000);
     foreach (sources[k]) begin
+      if (hits[k].state != PKT_DELIVERED || hits[k].fragments != 0) begin
+        env.error($sformatf("predict: %s, predicted right, was killed or lost", hits[k].describe()));
+      end
       for (int h = 0; h < 2; h++) begin
         if (probes[k][h].fragments == 0 || probes[k][h].fragment_port != follower[k][h]) begin
           env.error($sformatf("predict: %s history %0d was not predicted toward %s (%s)", port_name(sources[k]),
@@ -815,6 +851,38 @@ module rtr_tb;
     end
   endtask
 
+  // Packets that must leave a KILL fragment on their output
+  rtr_tb_packet cut_cases[$];
+
+  // On every VC a packet starts to leave the router while its source pauses for 40 link cycles,
+  // and then the source kills it. On the predicting inputs a trained packet with a flagged H1
+  // that comes 8 link cycles late is forwarded on its prediction. Both must end their fragment
+  // with a KILL, and the packet right behind each on its VC must arrive whole.
+  task automatic cut_program(int source);
+    rtr_tb_packet p;
+    int vc;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      p = env.route_packet(source, source ^ 1, 12, v, TYPE_DATA);
+      p.kill_after = 4;
+      p.gap[4] = 40;
+      env.send(p);
+      cut_cases.push_back(p);
+      env.send(env.route_packet(source, source ^ 1, 6, v, TYPE_DATA));
+    end
+    if (source % 2 != 0) return;
+    vc = 0;
+    for (int length = 2; length <= 4; length += 2) begin
+      repeat (5) env.send(env.route_packet(source, source ^ 1, 2, vc, TYPE_DATA));
+      p = env.route_packet(source, source ^ 1, length, vc, TYPE_DATA);
+      p.gap[0] = 8;
+      p.gap[1] = 8;
+      env.add_fault(p, 1, FAULT_FLAG);
+      env.send(p);
+      cut_cases.push_back(p);
+      env.send(env.route_packet(source, source ^ 1, 3, vc, TYPE_DATA));
+    end
+  endtask
+
   task automatic test_crc();
     configure(HOME, 8'h55, 8'h00, 2'd2);
     env.note("crc: flagged and bit-flipped H0, H1 and payload phits, with the even ports predicting");
@@ -823,6 +891,153 @@ module rtr_tb;
     wait_quiet(400, 8000);
     if (env.nic.error_phits == 0) env.error("crc: the NIC never saw nic_ej_error");
     if (env.scoreboard.flagged_delivered == 0) env.error("crc: no flagged payload phit was delivered");
+
+    env.note("crc: upstream KILLs after the router has started to forward, and flagged H1s on predicted packets");
+    cut_cases.delete();
+    for (int s = 0; s < 8; s++) cut_program(s);
+    wait_sources(6000);
+    wait_quiet(400, 8000);
+    foreach (cut_cases[k]) begin
+      if (cut_cases[k].fragments == 0 || cut_cases[k].fragment_port != (cut_cases[k].source ^ 1)) begin
+        env.error($sformatf("crc: %s left no KILL fragment on %s", cut_cases[k].describe(),
+                            port_name(cut_cases[k].source ^ 1)));
+      end
+    end
+    finish_run();
+  endtask
+
+  // Kill order. Every input is trained toward one port, and each step then sends two events of
+  // the kill order of the specification a few cycles apart. The offsets sweep across the cycles in
+  // which they meet, and the link and core clocks drift against each other as well.
+  rtr_tb_packet order_packets[$];
+  int order_kinds[$];
+
+  function automatic rtr_tb_packet mispredicted(int source, int trained, int actual, int length, int vc);
+    rtr_tb_packet p;
+    p = env.route_packet(source, actual, length, vc, TYPE_DATA);
+    p.gap[0] = 6;
+    if (trained != PORT_NIC) begin
+      p.clean[0][H0_DIRECTION_LSB + trained] = 1'b1;
+      p.received[0] = p.clean[0];
+    end
+    return p;
+  endfunction
+
+  function automatic void order_send(rtr_tb_packet p, int kind);
+    env.send(p);
+    order_packets.push_back(p);
+    order_kinds.push_back(kind);
+  endfunction
+
+  task automatic kill_order_step(int source, int step);
+    rtr_tb_packet p;
+    rtr_tb_packet q;
+    int vc;
+    int trained;
+    int actual;
+    int k;
+    vc = source % 2;
+    trained = port_dim(source) < 3 ? 2 * (port_dim(source) + 1) + (source % 2) : PORT_NIC;
+    actual = source ^ 1;
+    repeat (6) env.send(env.route_packet(source, trained, 2, vc, TYPE_DATA));
+
+    if (step < 96) begin
+      // Mispredict and a KILL on the other VC, of a granted packet or of one whose grant is on its way
+      q = env.route_packet(source, (step / 48) % 2 == 0 ? trained : actual, 6, vc + 2, TYPE_DATA);
+      q.kill_after = 2 + (step / 12) % 2;
+      q.gap[0] = 8 + step % 12;
+      order_send(q, 0);
+      p = mispredicted(source, trained, actual, 4, vc);
+      p.gap[1] = 2 * ((step / 24) % 2);
+      order_send(p, 0);
+    end else if (step < 104) begin
+      // Confirm and a KILL of the same packet
+      k = step - 96;
+      p = env.route_packet(source, trained, 5, vc, TYPE_DATA);
+      p.gap[0] = 6;
+      p.kill_after = 2;
+      p.gap[1] = 3 * (k / 4);
+      p.gap[2] = k % 4;
+      order_send(p, 1);
+    end else if (step < 112) begin
+      // Speculative packet with a bad H1, on the predicted port or not
+      k = step - 104;
+      p = k % 2 == 0 ? env.route_packet(source, trained, k < 4 ? 2 : 5, vc, TYPE_DATA)
+                     : mispredicted(source, trained, actual, k < 4 ? 2 : 5, vc);
+      p.gap[0] = 6;
+      p.gap[1] = 3 * ((k / 2) % 2);
+      env.add_fault(p, 1, FAULT_FLAG);
+      order_send(p, 2);
+    end else if (step < 118) begin
+      // Mispredict and a KILL of the same packet
+      k = step - 112;
+      p = mispredicted(source, trained, actual, 6, vc);
+      p.kill_after = 2 + k % 3;
+      p.gap[1] = 2 * (k / 3);
+      order_send(p, 3);
+    end else if (step < 120) begin
+      // Mispredict whose grant waits behind the other VC
+      q = env.route_packet(source, trained, 14, vc + 2, TYPE_DATA);
+      q.gap[0] = 8;
+      order_send(q, 4);
+      p = mispredicted(source, trained, actual, 3, vc);
+      p.gap[1] = 3 * (step - 118);
+      order_send(p, 4);
+    end else if (step < 128) begin
+      // KILL while the grant of a request is on its way
+      k = step - 120;
+      p = env.route_packet(source, actual, 6, vc + 2, TYPE_DATA);
+      p.kill_after = 2 + k / 4;
+      p.gap[2] = k % 4;
+      order_send(p, 5);
+    end else begin
+      // Late H1 of a speculation, right behind a KILL on the other VC that meets its own grant. The
+      // H1 confirms, refutes or fails the route check as the kill for that grant goes out.
+      k = step - 128;
+      if (k / 27 == 0) begin
+        p = env.route_packet(source, trained, 4, vc, TYPE_DATA);
+        p.gap[0] = 6;
+      end else begin
+        p = mispredicted(source, trained, actual, 4, vc);
+      end
+      if (k / 27 == 2) env.add_fault(p, 1, FAULT_FLAG);
+      p.gap[1] = (k / 3) % 3 + 2 + (k / 9) % 3;
+      order_send(p, 6);
+      q = env.route_packet(source, actual, 5, vc + 2, TYPE_DATA);
+      q.gap[0] = 18 + k % 3;
+      q.kill_after = 2;
+      q.gap[2] = (k / 3) % 3;
+      order_send(q, 6);
+    end
+  endtask
+
+  task automatic test_kill_order();
+    int forwarded[7];
+    string kinds[7];
+    kinds = '{"mispredict with a KILL on the other VC", "confirm with a KILL of the packet",
+              "speculative packet with a bad H1", "mispredict with a KILL of the packet",
+              "mispredict behind the other VC", "KILL of a granted packet",
+              "late H1 with a grant kill on the other VC"};
+    configure(HOME, 8'hFC, 8'h03, 2'd2);
+    env.note("kill_order: trained inputs meet pairs of kill events, xp and xn do not predict");
+    foreach (env.link[i]) env.link[i].interleave = 1'b1;
+    for (int step = 0; step < 209; step++) begin
+      for (int s = 0; s < 8; s++) kill_order_step(s, step);
+      wait_sources(4000);
+      cycles(24);
+    end
+    wait_quiet(400, 8000);
+
+    // Each kind of step but the waiting mispredict must have left a fragment with its KILL
+    foreach (forwarded[k]) forwarded[k] = 0;
+    foreach (order_packets[i]) begin
+      if (order_packets[i].fragments > 0) forwarded[order_kinds[i]]++;
+    end
+    foreach (forwarded[k]) begin
+      env.note($sformatf("kill_order: %s, %0d fragments", kinds[k], forwarded[k]));
+      if (forwarded[k] == 0 && k != 4) env.error($sformatf("kill_order: no %s left a fragment", kinds[k]));
+    end
+    if (env.scoreboard.speculative_kills == 0) env.error("kill_order: no mispredicted packet was forwarded");
     finish_run();
   endtask
 
@@ -985,6 +1200,10 @@ module rtr_tb;
     cycles(150);
     saturate(120);
     reset_tx(3, 10.0, 1'b0);
+    traffic(MODE_MIXED, 1'b0);
+    cycles(150);
+    saturate(120);
+    tx_clock_stop(0);
     measure(150, 400, "after", lowest);
     compare_rates("the transmit resets");
     fill_check();
@@ -1056,15 +1275,37 @@ module rtr_tb;
     finish_run();
   endtask
 
-  // Four 16-phit packets from xp take every credit of xn's VC 0, and the fifth waits at the
-  // head of xp's VC 0. A packet on xp's VC 1 for the idle yp must still leave.
+  // Four 16-phit packets from xp take every credit of xn's VC 0, and the fifth waits at the head
+  // of xp's VC 0 for far longer than the request hold. Two-phit packets on xp's VC 1 then go to
+  // the NIC, which adds no crossing of its own. The first must leave as one timed beforehand from
+  // the idle input, and the second, sent right behind it, waits for the hold of the request that
+  // returns to VC 0. Prediction is off at xp, so every request waits for its route.
   task automatic overtake();
-    rtr_tb_packet p;
+    rtr_tb_packet idle;
+    rtr_tb_packet first;
+    rtr_tb_packet second;
     int waited;
+    real idle_cycles;
+    real first_cycles;
+    real gap;
     env.mode = MODE_IDLE;
     wait_sources(4000);
     wait_quiet(200, 6000);
-    env.note("credits: xn stops consuming, xp's VC 0 waits for it and VC 1 goes to yp");
+    configure(HOME, 8'hFE, 8'h00, 2'd2);
+
+    // Time a packet from the idle input
+    idle = env.route_packet(0, PORT_NIC, 2, 1, TYPE_DATA);
+    env.send(idle);
+    wait_sent(idle, 2000);
+    waited = 0;
+    while (idle.state != PKT_DELIVERED && waited < 400) begin
+      cycles(4);
+      waited += 4;
+    end
+    idle_cycles = (idle.t_done - idle.t_last) / period_ns;
+
+    // Leave xp's VC 0 waiting for xn
+    env.note("credits: xn stops consuming, xp's VC 0 waits for it and VC 1 goes to the NIC");
     env.link[1].stall = 1'b1;
     for (int k = 0; k < 6; k++) env.send(env.route_packet(0, 1, 16, 0, TYPE_DATA));
     waited = 0;
@@ -1074,20 +1315,39 @@ module rtr_tb;
     end
     if (env.link[1].occupancy[0] < VC_SLOTS) env.error("credits: xn's VC 0 did not fill");
     cycles(100);
-    p = env.route_packet(0, 2, 8, 1, TYPE_DATA);
-    env.send(p);
-    wait_sent(p, 2000);
+
+    // Pass the waiting VC twice, back to back
+    first = env.route_packet(0, PORT_NIC, 2, 1, TYPE_DATA);
+    second = env.route_packet(0, PORT_NIC, 2, 1, TYPE_DATA);
+    env.send(first);
+    env.send(second);
+    wait_sent(second, 2000);
     waited = 0;
-    while (p.state != PKT_DELIVERED && waited < OVERTAKE_CYCLES) begin
+    while (second.state != PKT_DELIVERED && waited < 400) begin
       cycles(4);
       waited += 4;
     end
-    if (p.state != PKT_DELIVERED) begin
-      env.error($sformatf("credits: %s waits behind a packet for the stalled xn", p.describe()));
+
+    // Compare with the idle input and with the hold
+    if (idle.state != PKT_DELIVERED || first.state != PKT_DELIVERED || second.state != PKT_DELIVERED) begin
+      env.error($sformatf("credits: a two-phit packet from xp's VC 1 did not reach the NIC (states %0d %0d %0d)",
+                          idle.state, first.state, second.state));
     end else begin
-      env.note($sformatf("credits: xp's VC 1 packet reached yp within %0d cycles of its tail", waited));
+      first_cycles = (first.t_done - first.t_last) / period_ns;
+      gap = (second.t_done - first.t_done) / period_ns;
+      env.note($sformatf("credits: tail to NIC in %0.1f cycles from the idle input and %0.1f past the waiting VC, next packet %0.1f cycles later",
+                         idle_cycles, first_cycles, gap));
+      if (first_cycles > idle_cycles + CROSSING_SLACK_CYCLES) begin
+        env.error($sformatf("credits: %s waited %0.1f cycles behind xp's VC 0, against %0.1f from the idle input",
+                            first.describe(), first_cycles, idle_cycles));
+      end
+      if (gap < PASSING_GAP_CYCLES - 0.5 || gap > PASSING_GAP_CYCLES + 0.5) begin
+        env.error($sformatf("credits: %s arrived %0.1f cycles after the packet ahead of it, expected %0d (a request hold of %0d cycles)",
+                            second.describe(), gap, PASSING_GAP_CYCLES, REQUEST_HOLD_CYCLES));
+      end
     end
     env.link[1].stall = 1'b0;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
   endtask
 
   // With requests stalled at the ejection, xp sends 96 two-phit requests to the NIC. The
@@ -1107,6 +1367,129 @@ module rtr_tb;
                           env.link[0].credits[0]));
     end
     env.nic.stall[0] = 1'b0;
+  endtask
+
+  // The router holds 129 request phits for a stalled NIC. xp sends requests of 127 phits and,
+  // once they have left its VC 0, one more of two phits, which must then leave as well. Between
+  // the steps the NIC output moves nothing, so the last request is admitted by the free count alone.
+  task automatic nic_exact_fill();
+    env.mode = MODE_IDLE;
+    wait_sources(6000);
+    wait_quiet(200, 6000);
+    env.note("nic_class: requests stall while xp sends 127 request phits and then 2 more");
+    env.nic.stall[0] = 1'b1;
+    env.send(env.route_packet(0, PORT_NIC, 3, 0, TYPE_DATA));
+    repeat (62) env.send(env.route_packet(0, PORT_NIC, 2, 0, TYPE_DATA));
+    wait_sources(1500);
+    wait_quiet(200, 2000);
+    if (env.link[0].credits[0] != VC_SLOTS) begin
+      env.error($sformatf("nic_class: xp's VC 0 keeps %0d phits with 127 request phits at the stalled NIC",
+                          VC_SLOTS - env.link[0].credits[0]));
+    end
+    env.send(env.route_packet(0, PORT_NIC, 2, 0, TYPE_DATA));
+    wait_sources(1500);
+    wait_quiet(200, 2000);
+    if (env.link[0].credits[0] != VC_SLOTS) begin
+      env.error($sformatf("nic_class: xp's VC 0 keeps %0d phits, so the stalled NIC output took fewer than 129",
+                          VC_SLOTS - env.link[0].credits[0]));
+    end
+    env.nic.stall[0] = 1'b0;
+  endtask
+
+  // Each class in turn fills its injection buffer with packets for xp, whose neighbour has stopped
+  // consuming, so the class can move no more than the 64 credits of xp's VC and its own 128-phit
+  // buffer. Its ready must then stay low, and packets of the other class for yp must still go.
+  task automatic inject_fill();
+    longint start;
+    longint taken;
+    longint other_start;
+    int low;
+    int waited;
+    rtr_tb_packet p;
+    rtr_tb_packet other[$];
+    env.mode = MODE_IDLE;
+    for (int c = 0; c < 2; c++) begin
+      wait_sources(6000);
+      wait_quiet(200, 6000);
+      env.note($sformatf("nic_class: class %0d fills its injection buffer toward the stalled xp", c));
+      env.link[0].stall = 1'b1;
+      start = env.nic.inject_phits[c];
+      repeat (14) env.send(env.route_packet(PORT_NIC, 0, 16, c, TYPE_DATA));
+
+      // Wait until the ready has stayed low for 64 cycles
+      low = 0;
+      waited = 0;
+      while (low < 64 && waited < 1000) begin
+        cycles(1);
+        waited++;
+        low = nic_inj_ready[c] ? 0 : low + 1;
+      end
+      taken = env.nic.inject_phits[c] - start;
+      env.note($sformatf("nic_class: class %0d took %0d phits before its ready stayed low", c, taken));
+      if (low < 64) env.error($sformatf("nic: class %0d ready does not stay low with its buffer full", c));
+      if (taken > 64 + 128) begin
+        env.error($sformatf("nic: class %0d took %0d phits, more than its buffer and the credits ahead of it hold",
+                            c, taken));
+      end
+
+      // Send the other class through while this one stays full
+      other_start = env.nic.inject_phits[1 - c];
+      other.delete();
+      repeat (8) begin
+        p = env.route_packet(PORT_NIC, 2, 8, 1 - c, TYPE_DATA);
+        env.send(p);
+        other.push_back(p);
+      end
+      waited = 0;
+      while (waited < 400 && other[$].state != PKT_DELIVERED) begin
+        cycles(1);
+        waited++;
+        if (nic_inj_ready[c]) begin
+          env.error($sformatf("nic: class %0d ready rose while its buffer was full", c));
+          break;
+        end
+      end
+      if (other[$].state != PKT_DELIVERED) begin
+        env.error($sformatf("nic: class %0d waits behind the full class %0d (%0d of 64 phits taken)", 1 - c, c,
+                            env.nic.inject_phits[1 - c] - other_start));
+      end
+      env.link[0].stall = 1'b0;
+    end
+  endtask
+
+  // A NIC packet whose tail does not come on the phit that its H0 length gives is dropped, the
+  // one that runs past 16 phits included, and the next packet of its class is delivered.
+  task automatic nic_framing();
+    rtr_tb_packet p;
+    rtr_tb_packet next[2];
+    int lengths[2];
+    lengths = '{20, 5};
+    env.mode = MODE_IDLE;
+    wait_sources(6000);
+    wait_quiet(200, 6000);
+    env.note("nic_class: NIC packets of 20 and 5 phits whose H0 gives 16 and 8");
+    foreach (lengths[k]) begin
+      p = env.route_packet(PORT_NIC, PORT_NIC, lengths[k] > 16 ? 16 : 8, k, TYPE_DATA);
+      while (p.clean.size() < lengths[k]) begin
+        p.clean.push_back({32'(env.rng.next()), 8'(p.clean.size()), 24'(p.id)});
+        p.received.push_back(p.clean[$]);
+        p.fault.push_back(FAULT_NONE);
+        p.fault_bit.push_back(0);
+        p.gap.push_back(0);
+      end
+      p.length = lengths[k];
+      p.misframed = 1'b1;
+      env.send(p);
+      next[k] = env.route_packet(PORT_NIC, PORT_NIC, 4, k, TYPE_DATA);
+      env.send(next[k]);
+    end
+    wait_sources(2000);
+    wait_quiet(200, 2000);
+    foreach (next[k]) begin
+      if (next[k].state != PKT_DELIVERED) begin
+        env.error($sformatf("nic: %s behind a misframed packet was not delivered", next[k].describe()));
+      end
+    end
   endtask
 
   task automatic test_nic_class();
@@ -1131,6 +1514,9 @@ module rtr_tb;
     if (env.nic.inject_phits[1] == start_inject) env.error("nic_class: response injection stopped");
     env.nic.stall[0] = 1'b0;
     nic_fill();
+    nic_exact_fill();
+    inject_fill();
+    nic_framing();
     finish_run();
   endtask
 
@@ -1326,6 +1712,7 @@ module rtr_tb;
       "config": test_config();
       "ppm": test_ppm();
       "random": test_random();
+      "kill_order": test_kill_order();
       default: begin
         env.error($sformatf("unknown test %s", test));
         finish_run();

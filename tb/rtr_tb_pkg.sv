@@ -143,6 +143,7 @@ package rtr_tb_pkg;
     bit finished;
     bit cut;
     bit must_drop;
+    bit misframed;
 
     // Results
     int state;
@@ -284,7 +285,7 @@ package rtr_tb_pkg;
       p.out_ports.delete();
       p.out_sets.delete();
       p.drop_possible = 1'b0;
-      if (p.cut || p.must_drop || p.header_bad()) begin
+      if (p.cut || p.must_drop || p.misframed || p.header_bad()) begin
         p.drop_possible = 1'b1;
         return;
       end
@@ -403,6 +404,7 @@ package rtr_tb_pkg;
         why = "no route";
         if (p.header_bad()) why = "header error";
         if (p.must_drop) why = "sent while the input awaited resynchronization";
+        if (p.misframed) why = "its tail is not where its H0 length puts it";
         if (p.cut) why = "cut by its source";
         env.error($sformatf("%s: %s arrived but must be dropped (%s)", where, p.describe(), why));
       end else begin
@@ -421,6 +423,9 @@ package rtr_tb_pkg;
         if (!port_ok) begin
           env.error($sformatf("%s: %s arrived on the wrong port; expected %s", where, p.describe(),
                               outcome_text(p)));
+        end else if (p.fragments > 0 && p.fragment_port == port) begin
+          env.error($sformatf("%s: %s was killed here before, although a prediction of its own route is confirmed",
+                              where, p.describe()));
         end else if (!vc_ok) begin
           env.error($sformatf("%s: %s arrived on a VC of the wrong class or set; expected %s class %0d (sent from %0.1f ns)",
                               where, p.describe(), outcome_text(p), p.traffic_class(), p.t_first));
