@@ -54,6 +54,9 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `release-01`_  both       make        +38.2,    0.0        +6.1,     0, 120    0     as port-10 and
                           signoff     +40.1                +8.4                        top-10
                           PASS
+`top-11`_      pornic_rtr sign-off    +22.6     0.0        +8.9      33        0     5,468 um2
+                          timing and
+                          layout
 ============== ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
@@ -79,4 +82,5 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _top-08: top-08.rst
 .. _top-09: top-09.rst
 .. _top-10: top-10.rst
+.. _top-11: top-11.rst
 .. _release-01: release-01.rst
