@@ -300,9 +300,11 @@ hardened partition's current into the middle of each of its M6 supply
 pins, so the straps next to that line carry nearly all of it. With the
 first grid, 10.8 um straps that fell up to 5.9 um from that line, the top
 read 2.70% of drop on VDD, 17 mV at the middle of ``u_port_wn`` (run top-09).
-With the pairs centred, every partition reads 5.3 mV (0.84%), and the worst
-point of the top is 8.3 mV (1.32%) at a clock buffer beside the NIC
-memories (run top-10). The partition's own drop, 0.89%, adds to the top's
+With the pairs centred, every partition reads 5.3 mV (0.84%). The worst
+point of the top was 8.3 mV (1.32%) at a clock buffer beside the NIC
+memories (run top-10), and with the memories centred in the spine it is
+7.1 mV (1.12%) at a cell beside the second ejection memory (run
+release-02). The partition's own drop, 0.89%, adds to the top's
 share, and the two stay within 3%.
 
 Scan

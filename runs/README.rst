@@ -57,6 +57,9 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `top-11`_      pornic_rtr sign-off    +22.6     0.0        +8.9      33        0     5,468 um2
                           timing and
                           layout
+`release-02`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     as port-10 and
+                          signoff     +22.6                +8.9                        top-11
+                          PASS
 ============== ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
@@ -84,3 +87,4 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _top-10: top-10.rst
 .. _top-11: top-11.rst
 .. _release-01: release-01.rst
+.. _release-02: release-02.rst

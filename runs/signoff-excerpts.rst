@@ -1,16 +1,19 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off run of each level, from the runs that
-the README's figures name. The full reports are written to
-``build/signoff/LEVEL`` by ``signoff run signoff/LEVEL.toml``.
+Short excerpts of the whole sign-off run of each level, from run release-02,
+a clean-checkout ``make signoff``, whose figures the README names. The full
+reports are written to ``build/signoff/LEVEL`` by ``signoff run
+signoff/LEVEL.toml``.
 
-rtr_port (run port-10)
-----------------------
+rtr_port (run release-02)
+-------------------------
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
@@ -18,27 +21,31 @@ rtr_port (run port-10)
    PASS  size         2 of 2 items passed
    PASS  structure    6 of 6 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
-   PASS  equiv        6 of 6 items passed
    PASS  corners      11 of 11 items passed
    PASS  slack        45 of 45 items passed
    PASS  crossings    6 of 6 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  rtl          7 of 7 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  coverage     4 of 4 items passed
+   PASS  bench        18 of 18 items passed
    PASS  macros       11 of 11 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
    PASS  exceptions   3 of 3 items passed
    PASS  clocks       16 of 16 items passed
    PASS  constrained  19 of 19 items passed
    PASS  sdc          23 of 23 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  gatesim      22 of 22 items passed
    PASS  power        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
-   SIGNOFF PASS rtr_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS rtr_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 ======== ====== ============ ===========
 Mode     Corner Setup slack  Hold slack
@@ -56,60 +63,66 @@ memories), power 41.2 mW on the workload at SS, IR drop 0.89% (5.6 mV),
 clock skew 101.8 ps and port skew 32.0 ps as sign-off counts them (clock
 gates and the scheduled receive registers included, which the schedule
 lists), 0 router and 0 DRC faults (13,982 markers in rules that stock
-blocks break too), branch coverage 99.7%, mutants 93.3%.
+blocks break too), line and branch coverage 100%, mutants 96.7% (control
+100%). The lock check is not applicable in a clone without the locked
+copies beside it.
 
-pornic_rtr (run top-10)
------------------------
+pornic_rtr (run release-02)
+---------------------------
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
    PASS  size         2 of 2 items passed
    PASS  structure    6 of 6 items passed
-   PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        32 of 32 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  coverage     7 of 7 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   13 of 13 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  corners      11 of 11 items passed
-   PASS  crossings    5 of 5 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  lvs          7 of 7 items passed
-   PASS  bench        31 of 31 items passed
-   PASS  power        20 of 20 items passed
-   PASS  macros       11 of 11 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  coverage     6 of 6 items passed
    PASS  rtl          6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        20 of 20 items passed
+   PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
-   PASS  gatesim      22 of 22 items passed
-   PASS  exceptions   3 of 3 items passed
-   PASS  clocks       10 of 10 items passed
-   PASS  constrained  19 of 19 items passed
-   PASS  sdc          37 of 37 items passed
    PASS  mutants      2 of 2 items passed
    PASS  drc          3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          37 of 37 items passed
    PASS  levels       1 of 1 items passed
-   PASS  goals        1 of 1 items passed
-   SIGNOFF PASS pornic_rtr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  goals        2 of 2 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS pornic_rtr: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 ======== ====== ============ ===========
 Mode     Corner Setup slack  Hold slack
 ======== ====== ============ ===========
-func     SS     +40.1 ps     +24.6 ps
-func     TT     +188.6 ps    +14.3 ps
-func     FF     +235.7 ps    +8.4 ps
-shift    SS     +371.5 ps    +24.6 ps
-shift    TT     +468.3 ps    +14.3 ps
-shift    FF     +520.2 ps    +8.4 ps
+func     SS     +22.6 ps     +28.3 ps
+func     TT     +167.4 ps    +16.7 ps
+func     FF     +221.6 ps    +8.9 ps
+shift    SS     +124.2 ps    +28.3 ps
+shift    TT     +313.6 ps    +16.7 ps
+shift    FF     +418.9 ps    +8.9 ps
 ======== ====== ============ ===========
 
 Other figures: 23,081 synthesized cells at the top and 153,404 over both
-levels, cell area 5,874.2 um2 at the top, power 378.0 mW on the workload at
-SS, IR drop 1.32% (8.3 mV), 0 router and 0 DRC faults (92,439 markers in
-rules that stock blocks break too, on 221 of 1,104 windows), branch
-coverage 99.5%, mutants 93.3% (control 85%). The exceptions check notes
-that the shift-mode false hold paths need the project's own proof, which
-``make shift-paths`` gives.
+levels, cell area 5,467.8 um2 at the top, power 376.4 mW on the workload at
+SS, IR drop 1.12% (7.1 mV), 0 router and 0 DRC faults (90,517 markers in
+rules that stock blocks break too, on 221 of 1,104 windows), line and
+branch coverage 100%, mutants 96.7% (control 95%). The exceptions check
+notes that the shift-mode false hold paths need the project's own proof,
+which ``make shift-paths`` gives.
