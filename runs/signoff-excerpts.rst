@@ -4,14 +4,14 @@ Sign-off excerpts
 Short excerpts of the whole sign-off run of each level, from run release-02,
 a clean-checkout ``make signoff``, whose figures the README names. The full
 reports are written to ``build/signoff/LEVEL`` by ``signoff run
-signoff/LEVEL.toml``.
+signoff/LEVEL.toml``. The ``lock`` check is not applicable in a clone
+without the locked copies beside it, and its line is left out.
 
 rtr_port (run release-02)
 -------------------------
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed
@@ -74,7 +74,6 @@ pornic_rtr (run release-02)
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
