@@ -54,8 +54,11 @@ set memories [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -early 0.90 -cell_delay $memories
 set_timing_derate -late 1.10 -cell_delay $memories
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port. The timing views are written without the
+# driver, because a driver at a clock pin would count in every arc.
+if {![info exists abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
