@@ -426,14 +426,22 @@ FINAL_CHECKS := CHECK_PORT_ODB=$(PORT_RESULTS)/6_final.odb CHECK_TOP_ODB=$(TOP_R
 .PHONY: signoff
 signoff: finish-top $(PORT)/views/rtr_port.lef
 	@status=0; \
-	$(SIGNOFF) run signoff/rtr_port.toml || status=1; \
-	$(SIGNOFF) run signoff/pornic_rtr.toml || status=1; \
+	$(SIGNOFF) run signoff/rtr_port.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/pornic_rtr.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) scan-shift shift-paths four-state four-state-netlist \
 	    bench-latency flat-timing clock-check area-check power-report || status=1; \
 	exit $$status
+
+# Release: sign-off of both levels with the release bars, under which
+# nothing may be open, then the hand-off views and reports
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
 
 # Project checks that sign-off does not make: scan shift and four-state
 # simulations, flat timing, clock, area and floorplan figures
 include tools/sim_checks.mk
 include tests/sim_checks.mk
 include flow/checks/checks.mk
+include flow/handoff/handoff.mk
