@@ -99,14 +99,38 @@ partitions)                  copies)   registers by about 170 ps, which every re
                                        limit.
 ============================ ========= ================================================================
 
-The plan expected offsets for the eastern partitions' memory read data and
-for the mispredict loop. Neither is needed in this pass. The partition
-registers its memory read data at the crossbar edge, and that path has
-424 ps of slack inside the partition. The loop's worst path, from the
-partition's registers to ``sa_kill``, has 41 ps inside the partition, and
-the flat timing of both levels meets setup on every core-clock path.
-Offsets for them would only cost hold buffers, so they wait until a run
-shows a miss there.
+The plan expected offsets for the eastern partitions' memory read data
+into the crossbar and for the mispredict loop. Neither needs one. Each
+partition registers its buffer memories' read data before its crossbar
+edge, so the read path itself ends inside the partition and is the same in
+all eight copies. The crossbar slices in the spine then capture the
+partition's ``xb_out_*`` registers a full cycle later. The loop leaves the
+input partition at ``sa_kill`` and ends at the allocator's registers. The
+flat timing of both levels (``make handoff``, run release-03) gives these
+slacks in the functional mode:
+
+============ ============== ============== ============== ==============
+Partition    Memory read    ``xb_out`` to  Mispredict     Hold, worst of
+             setup, slow    crossbar,      loop setup,    the three,
+                            setup, slow    slow           fast
+============ ============== ============== ============== ==============
+``xp``       406.3 ps       108.4 ps       124.3 ps       142.1 ps
+``xn``       406.3 ps       84.5 ps        168.6 ps       120.8 ps
+``yp``       406.3 ps       114.4 ps       323.1 ps       92.7 ps
+``yn``       406.3 ps       165.6 ps       314.8 ps       86.9 ps
+``zp``       406.3 ps       197.7 ps       315.8 ps       85.6 ps
+``zn``       406.3 ps       199.9 ps       301.6 ps       78.2 ps
+``wp``       406.3 ps       136.6 ps       192.6 ps       111.6 ps
+``wn``       406.3 ps       132.0 ps       160.0 ps       114.3 ps
+============ ============== ============== ============== ==============
+
+The eastern partitions are not the tight ones. The allocator sits at the
+spine's centre, and the crossbar inputs run along the spine, so the west
+column's ``xn`` has the least setup slack toward the crossbar, and ``xp``
+the least on the loop. An offset on these paths would buy setup that none
+of them needs, and the fast corner's hold slack, at least 78.2 ps, would
+pay for it. The worst core-clock path of the flat timing, +8.3 ps at the
+slow corner, ends at a NIC ejection output and is not one of these.
 
 A group is advanced by giving the pins of each of its leaf nets a buffer
 of their own, fed from a net higher up the tree. The first try moved the
@@ -119,7 +143,8 @@ Measured trees
 
 The figures below are from the flat timing of both levels at the slow
 corner, with the extracted parasitics of both (``make flat-timing
-clock-check``, run top-11). Each sink is taken midway between its early
+clock-check``, runs top-11 and release-03, which built identical
+databases). Each sink is taken midway between its early
 and late arrival.
 
 ======================== ============== ============ ============== ========
@@ -135,6 +160,15 @@ The latest core-clock sink is the read clock of a NIC injection memory, and
 the unscheduled sinks of both levels span 357.1 to 401.3 ps. The
 partition's own tree takes about 200 ps of that from its pin (the
 ``max_clock_tree_path`` arc of its slow view).
+
+At the fast corner the same trees measure 275.8 ps of core-clock
+insertion with 39.8 ps of skew, 115.8 ps and 10.4 ps on the receive
+clocks, and 83.7 ps and 2.8 ps on the transmit clocks (``make handoff``,
+``skew_measured_fast.txt``, run release-03). The receive capture registers are then
+advanced by 27.3 ps, because the buffers that advance them are faster too.
+The schedule is written and judged at the slow corner, and the fast
+corner's offset only sets the hold margin of the receive inputs, which
+the fast corner's timing meets.
 
 In shift mode the scan clock reaches the partition's three trees through
 seven delay buffers, most of them on the scan input of the core

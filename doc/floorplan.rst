@@ -333,8 +333,10 @@ top         32 and 33, split by x          ``core_clk`` (top registers)
 =========== ============================== ===========================
 
 The scan cells have only an inverted output, so every stage inverts. The
-order of each chain is written to ``build/LEVEL/scan_chains.txt`` for the
-shift simulation. The repair that follows placement buffers ``scan_en``.
+stitching writes the order of each chain to ``build/LEVEL/scan_chains.txt``.
+The hand-off traces the chains again in the final netlists and compares
+them with that record. The repair that follows placement buffers
+``scan_en``.
 
 Placement
 ---------

@@ -1,205 +1,433 @@
 Integration notes
 =================
 
-PORNIC-RTR is integrated as one hard block, the top ``pornic_rtr``. The top
-contains eight copies of the hardened port partition ``rtr_port``, one for
-each link port, and a horizontal spine between the two rows of partitions.
-The spine holds the switch allocator, the nine crossbar slices, the NIC
-port with its four memories, and the configuration decoder with its
-registers. You see the router only through the top's ports, which the
-interface document lists with their widths and clocks.
+PORNIC-RTR is delivered as one hard block, ``pornic_rtr``, a router with
+eight link ports and one NIC port at a 1.125 GHz core clock, in ASAP7. The
+block holds eight copies of the hardened port partition ``rtr_port``
+(``u_port_xp`` to ``u_port_wn``) in two rows around a horizontal spine, and
+the spine holds the switch allocator, the nine crossbar slices, the NIC port
+with its four memories and the configuration decoder. You see the block
+only through the top's ports, which the interface document (PORNIC-RTR
+interface, section Top ports) lists with their widths and clocks.
 
-Hierarchy
----------
+The layout described here is that of release 1.0, commit ``2e200d9``,
+built from a clean checkout in run release-03, which gave SIGNOFF PASS at
+both levels under sign-off's release bars and passed every check of the
+project's own. Its final databases are identical to those of run top-11.
+Every figure below names the run it comes from. Short excerpts of the
+sign-off reports and of the hand-off timing reports are in the documents
+Sign-off excerpts and Hand-off timing excerpts in ``runs/``.
 
-The partition is hardened once and placed eight times as ``u_port_xp`` to
-``u_port_wn``. Each copy receives its port index as a constant on
-``cfg_port`` (xp 0, xn 1, yp 2, yn 3, zp 4, zn 5, wp 6, wn 7), and nothing
-else distinguishes the copies. The plus ports form the north row at R0 and
-the minus ports the south row, mirrored (MX), with the x, y, z and w
-columns from west to east. Each partition's link pins face the die edge,
-and each link port of the top is placed on that edge straight out from the
-partition pin that it feeds. The NIC ports leave on the east edge, the scan
-ports on the west edge, and ``core_clk`` and ``core_rst_n`` at the
-southwest corner. The floorplan document (sections Top and Pins) gives the
-outline and the pin positions.
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff/``. For each level LEVEL
+(``rtr_port`` and ``pornic_rtr``) the folder ``build/handoff/LEVEL/`` holds
+the files below. For chip integration you normally load the top's views.
+The partition's netlist and parasitics serve a flat timing of your own, and
+its LEF and timing views any rework of the top.
+
+======================== ================================================ ======================================
+File                     Content                                          Load it for
+======================== ================================================ ======================================
+``LEVEL.gds``            the layout, at the top with the eight            your chip's GDS, DRC and LVS
+                         partitions merged, exactly as sign-off's DRC
+                         and LVS read it
+``LEVEL.lef``            abstract with pins, blockages and the ``VDD``    floorplan, placement and routing
+                         and ``VSS`` supply pins
+``LEVEL_CORNER.lib``     timing views for the corners slow, typical and   chip timing with the block as one cell
+                         fast, each written by a timer run of its own,
+                         from constraints without port driving cells
+``LEVEL.v``              final netlist (the top's instantiates            gate-level simulation, equivalence and
+                         ``rtr_port``, so you read both)                  test
+``LEVEL_CORNER.spef``    parasitics with maximum RC for the slow corner   flat timing with the netlists
+                         and minimum RC for the fast one, which are
+                         equal because ASAP7 has one RC rule set
+``LEVEL_MODE.sdc``       the source constraints of the modes func and     reading the budgets and their reasons
+                         shift, which source the sign-off command's
+                         port-budget procedures ``/opt/signoff/sdc.tcl``
+``LEVEL_MODE_final.sdc`` constraints of each mode written from the final  timing the netlists and parasitics in
+                         database with the clock trees built and          your own timer
+                         propagated clocks, which need no such file
+``scan_chains.txt``      every scan chain in shift order (section Scan)   test pattern generation
+``reports/``             timing reports at the slow and fast corners in   comparison with your own timing
+                         both modes
+======================== ================================================ ======================================
+
+``build/handoff/flat/reports/`` holds the flat timing of the top with all
+eight partitions, and ``build/handoff/skew_schedule.txt`` the written clock
+skew schedule with the reason for each offset. ``skew_measured_slow.txt``
+and ``skew_measured_fast.txt`` beside it give the trees and offsets that
+the flat timing measures. The schedule is judged at the slow corner, where
+its offsets are written, and the fast corner's figures are listed without
+a verdict. As its last step the target loads every view again and compares
+the top's Liberty view with the flat timing at the top's ports.
+
+Timing views of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's Liberty views are written from the top's netlist with the
+partition's netlist under all eight instances and the extracted
+parasitics of both levels, so they carry the paths inside the partitions
+as they are. Two things decide how you set up your chip's timing.
+
+First, the block's on-chip variation (5% on cells and nets, and 10% on the
+memories, which have a typical view only) is inside the setup and hold
+constraints of the views, but not in their delay arcs. Derate the block's
+instance as you derate every other cell (5% early and late on cell
+delays), and the views then give the flat timing's slack at every port
+within the bound that the read-back states (section Limits of the views).
+
+Second, they carry both modes. Every register has arcs from its functional
+clock and from ``scan_clk``, and the two are physically exclusive. In the
+functional mode you must hold ``scan_mode``, ``scan_clk`` and ``scan_en``
+at 0. In shift mode you set ``scan_mode`` and ``scan_en`` to 1 and hold
+``core_clk`` and every ``<p>_rx_clk`` and ``<p>_tx_clk`` at 0.
+
+Each clock pin of a view carries its shortest and longest clock tree path,
+so your clock tree tool can balance against the block. The partition's
+views are written without derates, because the top derates the partition
+like any other cell.
+
+Outline, orientation and pins
+-----------------------------
+
+============ ===================== ============================================ ======================================
+Level        Outline (um)          Placement                                    Routing layers
+============ ===================== ============================================ ======================================
+pornic_rtr   451.872 x 237.600     in your chip at R0, as it was built and      M1 to M7, all blocked over the whole
+                                   timed                                        outline in the LEF
+rtr_port     100.224 x 88.560      inside the top, the north row at R0 with     M1 to M6, blocked over the whole
+                                   its link edge north and the south row        outline, with the top's M7 straps
+                                   mirrored (MX) with its link edge south       and wires passing over it
+============ ===================== ============================================ ======================================
+
+The top's pins are placed as below (run release-03, from the top's LEF). The
+link pins are 0.024 x 0.084 um shapes on M5, and the pins on the west and
+east edges are 0.084 x 0.024 um shapes on M4. Within each group the pins
+follow in name order.
+
+==================================== ===== ===== =============================================
+Pins                                 Edge  Layer Position (um)
+==================================== ===== ===== =============================================
+``core_clk``, ``core_rst_n``         west  M4    y = 2.892 and 6.492, at the south-west corner
+``scan_*`` (71 pins)                 west  M4    y = 94.236 to 143.388, across the spine
+``nic_*`` (139 pins)                 east  M4    y = 94.044 to 143.532, across the spine
+``xp``, ``yp``, ``zp``, ``wp`` links north M5    x as in the next table
+``xn``, ``yn``, ``zn``, ``wn`` links south M5    x as in the next table
+==================================== ===== ===== =============================================
+
+Each link port stands on the die edge straight out from the partition pin
+that it feeds, on the same M5 track, so a column's north and south ports
+share their x positions. The receive group of 90 pins (``<p>_rx_clk``,
+``<p>_rx_rst_n`` and the receive link) faces the west half of the
+partition, and the transmit group of 90 pins (``<p>_tx_clk``,
+``<p>_tx_rst_n`` and the transmit link) the east half. Place each port's
+PHY beyond its edge, in front of its column.
+
+======== ======================== ======================== ===============
+Column   Receive group x (um)     Transmit group x (um)    Ports
+======== ======================== ======================== ===============
+x        13.932 to 59.532         64.044 to 109.644        ``xp``, ``xn``
+y        125.820 to 171.420       175.932 to 221.532       ``yp``, ``yn``
+z        237.708 to 283.308       287.820 to 333.420       ``zp``, ``zn``
+w        349.596 to 395.196       399.708 to 445.308       ``wp``, ``wn``
+======== ======================== ======================== ===============
+
+Inside the top, each partition has its link pins on its own link edge
+(receive group west, transmit group east) and its spine, ``core_clk`` and
+scan pins on its crossbar edge, all on M5. The floorplan document
+(Floorplan, sections Partition, Top and Pins) derives the outlines and the
+pin positions.
+
+Power and ground
+----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply
+pins are the top's M7 straps, and your chip's grid must connect to every
+one of them from M8. The partition's pins are its M6 straps, on which the
+top's M7 straps land.
+
+============ ======= ============ ============ ============ ==================================================
+Level        Layer   Direction    Width (um)   Pitch (um)   Supply pins
+============ ======= ============ ============ ============ ==================================================
+pornic_rtr   M7      vertical     0.544        4.662        96 ``VSS`` and 96 ``VDD`` straps from y = 1.071 to
+                                                            236.529, in pairs 0.128 um apart with ``VSS`` to
+                                                            the west, the first ``VSS`` at x = 5.224
+rtr_port     M6      horizontal   0.288        5.4          16 ``VSS`` and 16 ``VDD`` straps from x = 2.160 to
+                                                            98.064, in pairs 0.096 um apart with ``VSS`` below,
+                                                            the first ``VSS`` at y = 2.529
+============ ======= ============ ============ ============ ==================================================
+
+The top's pitch is 24 pairs to the partition step of 111.888 um, and one
+pair is centred on each partition. Inside, both levels have M1 and M2 rails
+every 0.54 um and M5 and M6 straps every 5.4 um, with M5 straps every
+2.7 um over each memory (``flow/rtr_port/pdn.tcl``,
+``flow/pornic_rtr/pdn.tcl``).
+
+The specification allows 3% of static drop on each rail inside the block,
+split as 1.5% for each level (``signoff/rtr_port.limits.toml`` and
+``signoff/pornic_rtr.limits.toml``). Sign-off judges it at the slow corner
+(0.63 V), with the memories at 1.6 mW for each 64x64 register file, 1.0 mW
+for each pattern table and 2.4 mW for each NIC memory, and feeds each level
+at its supply pins.
+
+============ ======= =================== ==============================================
+Level        Limit   Drop (release-03)   Note
+============ ======= =================== ==============================================
+pornic_rtr   1.5%    1.12% (7.1 mV)      worst at a cell beside the second ejection
+                                         memory
+rtr_port     1.5%    0.89% (5.6 mV)      fed at its own M6 pins
+============ ======= =================== ==============================================
+
+The two levels' drops add, so the block takes at most 2.01% between your
+M7 connection and its cells, and your own grid's drop up to the M7 straps
+comes on top of that. Sign-off's power on the testbench's workload at the
+slow corner is 376.4 mW for the whole block, of which 41.2 mW for each
+partition (run release-03).
 
 Clocks
 ------
 
-================ ==================================== ===============================
-Clock            Source                               Pin
-================ ==================================== ===============================
-``core_clk``     chip PLL                             southwest corner
-``<p>_rx_clk``   recovered clock of port p's PHY      link edge of port p
-``<p>_tx_clk``   transmit clock of port p's PHY       link edge of port p
-``scan_clk``     tester                               west edge
-================ ==================================== ===============================
+============== ================================================== ======== ============= =============================
+Clock          Entry pin                                          Period   Uncertainty   Domain
+                                                                           (setup, hold)
+============== ================================================== ======== ============= =============================
+``core_clk``   west edge, y = 2.892 um, M4                        888.9 ps 27 ps, 8 ps   everything between the FIFOs
+``<p>_rx_clk`` link edge, west end of port p's receive group, M5  999.8 ps 30 ps, 8 ps   receive FIFO write side
+``<p>_tx_clk`` link edge, west end of port p's transmit group, M5 1000 ps  30 ps, 8 ps   transmit and credit FIFO read
+                                                                                         side
+``scan_clk``   west edge, y = 94.236 um, M4                       4000 ps  30 ps, 8 ps   every register in shift mode
+============== ================================================== ======== ============= =============================
 
-The periods are given in the specification (section Clocks, resets and
-modes). The core clock runs from the southwest corner up the west margin to
-the spine and then east along it, so the eastern partitions receive it
-last. The link clocks are asynchronous to the core clock and to each
-other. Every crossing goes through a Gray-coded FIFO inside the partition,
-and you need no phase or frequency relation between them.
+The link clocks are asynchronous to the core clock and to each other.
+Every crossing goes through a Gray-coded FIFO inside a partition, and you
+need no phase or frequency relation between them. The core clock runs from
+its pin up the west margin and east along the spine, and it reaches each
+partition's ``core_clk`` pin and the spine's own registers through one
+balanced tree. The clocking document (Clock trees and skew schedule)
+describes the trees.
 
-The insertion delay from a clock pin to any sink must stay within 595 ps on
-the core clock and 350 ps on a link clock. No clock tree has been built
-yet, so these are limits, not measured figures. Note that the port budgets
-below are counted from the mean clock arrival at the router's registers,
-not from the clock pin. Your chip clock tree must therefore deliver the
-clock to the router's pin early by the router's own insertion delay.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The figures below are taken from the flat timing of both levels with their
+extracted parasitics (run release-03, ``build/checks/flat/slow`` and
+``build/checks/flat/fast``). Each clock sink is taken midway between its
+early and late arrival, which leaves out the derates. The link figures
+cover all eight ports, whose means differ by less than 0.5 ps, and the slow
+figures agree with the clocking document (Clock trees and skew schedule,
+section Measured trees).
+
+============================== ======== ========== ========== ========== ========
+Sinks                          Corner   Min (ps)   Mean (ps)  Max (ps)   Limit
+============================== ======== ========== ========== ========== ========
+``core_clk``, 35,014 registers slow     357.1      369.2      393.8      595 ps
+``core_clk``, 44 memories      slow     367.2      383.5      401.3      595 ps
+``<p>_rx_clk``, 873 registers  slow     119.3      170.7      178.3      350 ps
+``<p>_tx_clk``, 217 registers  slow     127.4      128.9      130.5      350 ps
+``core_clk``, 35,014 registers fast     236.0      248.8      271.3
+``core_clk``, 44 memories      fast     246.2      257.7      275.8
+``<p>_rx_clk``, 873 registers  fast     78.1       105.9      116.0
+``<p>_tx_clk``, 217 registers  fast     80.9       82.4       83.9
+============================== ======== ========== ========== ========== ========
+
+The earliest receive sinks are the 89 receive capture registers of each
+partition, which the skew schedule advances by 50 ps (measured -51.8 ps,
+run release-03) to save hold buffers on the receive inputs. The other
+receive registers lie between 172.0 and 178.3 ps at the slow corner. The
+spine's own 4,806 registers have a mean of 385.7 ps at the slow corner and
+261.6 ps at the fast one.
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. The registers of your chip that talk to
+a port must therefore see the clock edge when the block's registers do,
+which is the mean insertion after the edge at the block's pin:
+
+============== ============ ============
+Clock          Slow corner  Fast corner
+============== ============ ============
+``core_clk``   369.2 ps     248.8 ps
+``<p>_rx_clk`` 170.7 ps     105.9 ps
+``<p>_tx_clk`` 128.9 ps     82.4 ps
+============== ============ ============
 
 Resets
 ------
 
-Each clock domain has its own active-low reset: ``core_rst_n``, and
-``<p>_rx_rst_n`` and ``<p>_tx_rst_n`` for each link port. You can assert
-any of them at any time, asynchronously, and hold it for any length. The
-router releases each reset on a clock edge of its own domain, and no
-sequence among the resets is needed. The top synchronizes ``core_rst_n``
-once for the whole die. No port accepts a transfer while the logic behind
-it is in reset.
+Each clock domain has its own asynchronous, active-low reset. You can
+assert any of them at any time and hold it for any length. The block
+releases each reset through a two-stage reset synchronizer in its own
+domain, so the domain leaves reset on the second rising edge of its own
+clock after you release the pin. No sequence among the resets is needed,
+and no port accepts a transfer while the logic behind it is in reset.
 
-=================== ================================================ ==================================================
-Reset alone         What you see                                     Recovery
-=================== ================================================ ==================================================
-``core_rst_n``      Every packet inside the router is lost, and      Every link runs a credit exchange and carries data
-                    the configuration registers return to their      again after about 1,200 core cycles. The NIC
-                    reset values. The NIC readies and                readies rise once the buffers are empty. You must
-                    ``nic_ej_valid`` fall as soon as the reset       write the configuration registers again.
-                    asserts.
-``<p>_rx_rst_n``    Phits and credits in port p's receive FIFO are   Both directions of link p run a credit exchange.
-                    lost, and each VC's incomplete packet is         Complete packets in the input buffers are
-                    dropped when the neighbour's request arrives.    forwarded, and other ports are not affected.
-``<p>_tx_rst_n``    Phits and credits in port p's transmit and       As for a receive reset.
-                    credit FIFOs are lost, and the packet leaving
-                    port p is cut.
-=================== ================================================ ==================================================
+=================== ============================== ======================================= ========================================
+Reset               Released by                    What you see                            Recovery
+=================== ============================== ======================================= ========================================
+``core_rst_n``      one synchronizer on            Every packet inside the block is lost,  Every link runs a credit exchange and
+                    ``core_clk`` in the spine,     and the configuration registers return  carries data again after about 1,200
+                    which drives every partition   to their reset values. The NIC readies  core cycles. The NIC readies rise when
+                                                   and ``nic_ej_valid`` fall as the reset  the buffers are empty. You must write
+                                                   asserts, without a clock edge.          the configuration registers again.
+``<p>_rx_rst_n``    synchronizers on               Phits and credits in port p's receive   Both directions of link p run a credit
+                    ``<p>_rx_clk`` and, for the    FIFO are lost, and each VC's            exchange. Complete packets in the input
+                    FIFO's far side,               incomplete packet is dropped when the   buffers are forwarded, and other ports
+                    ``core_clk``                   neighbour's request arrives.            are not affected.
+``<p>_tx_rst_n``    synchronizers on               Phits and credits in port p's transmit  As for a receive reset.
+                    ``<p>_tx_clk`` and, for the    and credit FIFOs are lost, and the
+                    FIFOs' far side, ``core_clk``  packet leaving port p is cut.
+=================== ============================== ======================================= ========================================
 
-An asynchronous FIFO leaves reset only when both of its sides have been
-cleared, each by its own clock. A link whose clock is stopped during a
+Each asynchronous FIFO is reset as a unit. Either domain's reset clears
+both of its sides, and a side leaves reset only when both have been
+released, each on its own clock. A link whose clock is stopped during a
 reset therefore stays down, without harm, until the clock runs again. The
-specification (section Clocks, resets and modes) gives the full rules.
+readies and ``nic_ej_valid`` stay 0 during a core reset and in the first
+cycle after it. After a core reset the predictor clears its pattern table
+with 256 writes and uses no prediction until it is done. The
+specification (PORNIC-RTR specification, section Clocks, resets and modes)
+gives the full rules.
 
-NIC port
---------
+Port budgets
+------------
 
-The NIC port moves one 64-bit phit per core cycle in each direction, in two
-traffic classes (0 request, 1 response). A transfer is a cycle in which
-``valid`` is 1, and ``class`` names its class. Each direction has one ready
-per class, and a side may offer class c in cycle N only if ``ready[c]`` was
-1 in cycle N-1. The rule lets both readies be registers, and a stalled
-class never blocks the other.
+The constraints of the top (``constraints/pornic_rtr/func.sdc`` and
+``shift.sdc``) hold the block to the budgets below outside its boundary.
+They assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every
+output sees 10 fF, in both modes. The timing views are written without the
+driver, so that your own driver counts in your timing instead.
 
-* Injection: the router drives ``nic_inj_ready[1:0]`` from registers and
-  keeps a class's ready high only while two more phits of that class fit.
-  You send whole packets in order within a class, and the two classes may
-  interleave phit by phit. A packet is forwarded only after its tail has
-  been stored.
-* Ejection: you drive ``nic_ej_ready[1:0]``, and the router samples it into
-  a register. A packet is offered only after its tail has been written, so
-  a fragment killed in the network never reaches you. ``nic_ej_error``
-  marks a phit whose link CRC failed somewhere on its way.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 34 10
 
-Configuration packets addressed to the router are consumed by its decoder
-and never appear on the ejection port.
+   * - Ports
+     - Clock
+     - Outside the block (max)
+     - Min
+   * - ``<p>_rx_*`` data and credit inputs
+     - ``<p>_rx_clk``
+     - 400 ps
+     - 0 ps
+   * - ``<p>_tx_*`` outputs
+     - ``<p>_tx_clk``
+     - 400 ps
+     - 0 ps
+   * - ``nic_inj_valid``, ``nic_inj_class``, ``nic_inj_data``, ``nic_inj_tail``, ``nic_ej_ready`` (inputs)
+     - ``core_clk``
+     - 450 ps
+     - 0 ps
+   * - ``nic_ej_*`` outputs, ``nic_inj_ready``
+     - ``core_clk``
+     - 450 ps
+     - 0 ps
+   * - ``scan_in[k]``, ``scan_out[k]``, functional mode
+     - the chain's clock
+     - 20% of its period (177.8 ps on ``core_clk``, about 200 ps on a link clock)
+     - 0 ps
+   * - every data port, shift mode
+     - ``scan_clk``
+     - 40% of the period (1600 ps)
+     - 0 ps
+   * - ``core_rst_n``, ``<p>_rx_rst_n``, ``<p>_tx_rst_n``
+     - none
+     - asynchronous and without input delay, with the block's own path from the pin to its synchronizers bounded at 700 ps
+     - none
 
-Link protocol
--------------
+``scan_en`` changes only between shift and capture. The functional
+constraints hold it at 0, and the layout flow gave it four core cycles
+(3.56 ns) to every register.
 
-Each link port is one direction of a link to a neighbouring router, and
-the neighbour must speak the same protocol. In every link clock cycle the
-port carries one phit (``valid``, ``vc``, ``tail``, ``ctrl``, ``phit``) and
-one credit message (``credit_valid``, ``credit_vc``, ``credit_init``,
-``credit_count``), protected together by an 8-bit CRC. A phit flagged
-upstream is sent with the complement of its CRC, and a bit error on the
-link flags the phit and discards the credit message.
-
-Packets are 2 to 16 phits long with a two-phit header, and each of the four
-VCs of a port buffers 64 phits under credit flow control (virtual
-cut-through). The receiver returns credits in RETURN messages as it frees
-entries. A packet cut short by a mispredict or a drop ends with a KILL
-control phit on its VC, and the next router discards the fragment. A
-packet cut by a credit exchange ends at the exchange's request instead.
-
-After a reset or a lost credit message, the transmitter resynchronizes its
-credit counters with a credit exchange. It holds the link, sends a tagged
-RESYNC_REQ behind its last phit and ignores RETURNs until an answer comes
-back. The receiver drops everything ahead of the request and answers with
-a header that carries the tag, followed by one ANSWER per VC with its free
-entries. A receiver whose buffers were cleared sends WANT every 64 core
-cycles until the request arrives. A request without an answer is repeated
-after 512 core cycles. The specification (sections Phits and packets, CRC,
-and Credit flow control and resynchronization) defines every field and
-rule, and says which protocol rules the link model checked.
-
-Port timing
------------
-
-The constraints of the top hold the router to the budgets below outside
-its boundary. Every budget is counted from the mean clock arrival at the
-router's registers. The constraints assume that a ``BUFx4_ASAP7_75t_R``
-drives each input and that each output sees 10 fF.
-
-==================================================== ============== ===========================================
-Ports                                                Clock          Time outside the router
-==================================================== ============== ===========================================
-``<p>_rx_*`` inputs                                  ``<p>_rx_clk`` 400 ps
-``<p>_tx_*`` outputs                                 ``<p>_tx_clk`` 400 ps
-``nic_inj_valid``, ``nic_inj_class``,                ``core_clk``   450 ps
-``nic_inj_data``, ``nic_inj_tail``, ``nic_ej_ready``
-``nic_ej_*`` outputs, ``nic_inj_ready``              ``core_clk``   450 ps
-``scan_en``                                          ``core_clk``   40% of the cycle (355.6 ps)
-``scan_in``, ``scan_out``, functional mode           chain's clock  20% of that clock's period
-every data port in scan shift                        ``scan_clk``   40% of the period (1.6 ns)
-resets                                               none           asynchronous, no input delay
-==================================================== ============== ===========================================
+Each budget counts from the clock's mean arrival at the block's registers
+(section Clocks). The written constraints of the top
+(``pornic_rtr_func_final.sdc`` and ``pornic_rtr_shift_final.sdc``) express
+that with ``-reference_pin`` at the clock pin of a spine register whose
+arrival lies nearest the mean, for the core clock and the scan clock. The
+top's database sees the partitions' registers only through their views,
+so the link budgets there have no reference pin and count from the clock
+pin. The flat timing counts every budget from the registers of both
+levels. Both passed in run release-03 (flat timing +8.3 ps setup at the
+slow corner and +6.3 ps hold at the fast one), so the link budgets hold
+whether you count them from the pin or from the registers. The written
+constraints take the reference pins of the slow corner.
 
 Scan
 ----
 
-The router has full scan with 34 chains at the top, four in each partition
-and two in the spine. Each chain holds the flip-flops of one clock domain.
+The block has full scan with 34 chains, four in each partition and two in
+the spine. Each chain holds the flip-flops of one clock domain.
 
-=========================== ================= =====================================
-Chains                      Clock             Flip-flops
-=========================== ================= =====================================
-4p and 4p + 1               ``core_clk``      core registers of partition p, split
-                                              by position
-4p + 2                      ``<p>_rx_clk``    receive side of partition p
-4p + 3                      ``<p>_tx_clk``    transmit side of partition p
-32 and 33                   ``core_clk``      top registers, split by position
-=========================== ================= =====================================
+============ ============== ============== ======================================
+Mode         ``scan_mode``  ``scan_en``    Clocks
+============ ============== ============== ======================================
+functional   0              0              functional clocks, ``scan_clk`` at 0
+shift        1              1              ``scan_clk`` at 250 MHz, functional
+                                           clocks at 0
+============ ============== ============== ======================================
 
-Here p is the port index (xp 0 to wn 7). When ``scan_mode`` is 1, every
-clock multiplexer selects ``scan_clk``. When ``scan_en`` is 1, the chains
-shift and every clock gate is open. For shift you set both to 1, and for
-functional operation both must be 0.
+When ``scan_mode`` is 1, every clock multiplexer selects ``scan_clk``.
+When ``scan_en`` is 1, the chains shift on the rising edge and every clock
+gate is open. Each ``scan_out`` is gated with ``scan_en`` and reads 0 while
+``scan_en`` is 0.
 
-Synchronizer flip-flops are not scanned. Their stages keep plain cells so
-that no second input reaches a crossing, and the reset synchronizers need
-an asynchronous clear, which no scan flip-flop offers. Note that the scan
-cells have only an inverted output, so every stage of a chain inverts.
-The RTL ties ``scan_out`` to 0, and the chains are stitched by location
-after global placement. The placement run writes the order of each chain
-to ``build/LEVEL/scan_chains.txt``.
+The lengths below are traced in the final netlists of run release-03. Here p is the port index (``xp`` 0, ``xn`` 1, ``yp`` 2, ``yn`` 3,
+``zp`` 4, ``zn`` 5, ``wp`` 6, ``wn`` 7), and top chain 4p + k runs through
+chain k of partition p. The ASAP7 scan flip-flop has only an inverted
+output, so every flip-flop on a chain inverts, and so does each inverter
+that buffering left on it. With odd polarity ``scan_out`` shows the
+complement of the bit that entered at ``scan_in``.
 
-Configuration registers
------------------------
+========== ================================ ================== ============= ============ =========
+Chains     Flip-flops                       Clock domain       Length        Inverting    Polarity
+                                                                             stages
+========== ================================ ================== ============= ============ =========
+4p, 4p + 1 core registers of partition p,   ``core_clk``       1,868 each    1,870        even
+           split by position
+4p + 2     receive side of partition p      ``<p>_rx_clk``     859           861          odd
+4p + 3     transmit side of partition p     ``<p>_tx_clk``     189           189          odd
+32, 33     spine registers, split by        ``core_clk``       2,402 each    2,402        even
+           position
+========== ================================ ================== ============= ============ =========
 
-The registers (COORD, PREDICT_EN, DATELINE and PREDICT_THRESHOLD) are
-listed in the interface document. They are written only by configuration
-packets and cannot be read. A core reset returns them to their reset
-values, so you must configure each router after every core reset. Until
-PREDICT_EN is written the router forwards every packet non-predictively.
-DATELINE must be written before traffic crosses a wrap link, because the
-dateline VC sets keep the torus free of deadlock.
+That makes 43,076 scan flip-flops, and the longest chain takes 2,402
+shift cycles (9.6 us at 250 MHz). ``build/handoff/LEVEL/scan_chains.txt``
+gives every chain with its ports, clock domain, length and inverting
+stages, and then its flip-flops in shift order, ``scan_in`` first. At the
+top, a chain through a partition names the partition instance and its
+chain, and lists the partition's flip-flops under their instance path.
+``tests/scan/scan_order.py`` writes the file from the final netlists and
+fails on a broken chain.
 
-A configuration packet is a packet of type 1 whose destination is the
-router's current COORD. After a core reset COORD is 0, so you reach a
-router from its own NIC with destination 0. Each payload phit writes one
-register. For example, this packet sets COORD and DATELINE:
+Synchronizer stages are not scanned, because no second input may reach a
+crossing, and neither are the reset synchronizers, which need an
+asynchronous clear that no scan flip-flop offers. That leaves 82
+flip-flops in each partition and 2 in the spine off the chains. The scan
+shift simulation (``make scan-shift``) flushed every chain of both final
+netlists with every other input at 0, the resets included (run
+release-03).
+
+Protocols and configuration
+---------------------------
+
+Each link port is one direction of a link to a neighbour, which must speak
+the same link protocol. The NIC port moves one phit per core cycle each way
+in two traffic classes, with one registered ready per class. The interface
+document (PORNIC-RTR interface, sections Link ports and NIC port) states
+what you see at these ports, and the specification (sections Phits and
+packets, Credit flow control and resynchronization, and NIC port) defines
+every field and rule.
+
+The configuration registers (PORNIC-RTR interface, section Configuration
+registers) are written only by configuration packets and cannot be read. A
+core reset returns them to their reset values, so you must configure the
+block after every core reset. Until PREDICT_EN is written the block
+forwards every packet non-predictively, and DATELINE must be written before
+traffic crosses a wrap link. A configuration packet is a packet of type 1
+whose destination is the block's current COORD, which is 0 after a core
+reset, so you reach the block from its own NIC with destination 0. Each
+payload phit writes one register. For example, this packet sets COORD and
+DATELINE:
 
 ======= ========================================================================
 Phit    Content
@@ -211,59 +439,54 @@ H1      destination 0 in [15:0] (the reset value of COORD)
 3       address 0x03 in [47:40], the wrap-link outputs in [7:0]
 ======= ========================================================================
 
-A write is used by every part of the router two cycles after the decoder
-takes it, and every packet's route and output VC use one value of each
-register (specification, section Configuration packets). Writes within one
-packet are applied in order. Packets that come from different sources or
-in different classes may be applied in either order, so put writes whose
-order matters into one packet.
+Writes within one packet are applied in order. Packets from different
+sources or in different classes may be applied in either order, so put
+writes whose order matters into one packet (specification, section
+Configuration packets).
 
-Hand-off views
---------------
+Limits of the views
+-------------------
 
-Both levels are routed, extracted and streamed to GDS. The top is built on
-the views of the routed partition.
-
-================================== ============================================================ ==========================
-View                               Where                                                        Make target
-================================== ============================================================ ==========================
-RTL and its testbench              ``rtl/``, ``tb/``, ``tests/``                                none
-Constraints                        ``constraints/LEVEL/func.sdc`` and ``shift.sdc``             none
-Synthesized netlists               ``build/LEVEL/synth/LEVEL.v``                                ``synth-port``, ``synth-top``
-Final netlists                     ``build/LEVEL/final/LEVEL.v``, with scan stitched            ``finish-port``, ``finish-top``
-DEF, GDS and SPEF                  ``build/LEVEL/final/LEVEL.def``, ``.gds``, ``.spef``;        ``finish-port``, ``finish-top``
-                                   the top's GDS holds the partition's
-Partition LEF and Liberty          ``build/rtr_port/views``: LEF and slow, typical and fast     ``views-port``
-                                   timing views of the routed partition, each corner
-                                   written in a session of its own
-Skew schedule                      ``flow/checks/skew_schedule.txt``, described in the          applied by ``cts-port``
-                                   clocking document                                            and ``cts-top``
-Timing reports at both corners     ``build/signoff/LEVEL/timing``, and flat across both         ``signoff``, ``flat-timing``
-                                   levels in ``build/checks/flat``
-================================== ============================================================ ==========================
-
-Figures that rest on the partition abstract, or on the memories, which have
-typical timing only, are estimates. The runs folder records every run and
-its figures.
-
-Sign-off
---------
-
-The project's sign-off is the installed ``signoff`` command, configured in
-``signoff/rtr_port.toml`` for the partition and ``signoff/pornic_rtr.toml``
-for the top. The limits are the specification's and are kept in the
-``.limits.toml`` file of each level. You run a level from the project root
-with ``signoff run signoff/pornic_rtr.toml``. The design is signed off when
-one run gives SIGNOFF PASS at both levels and the project's own checks
-pass (the scan shift simulation, the four-state simulation after reset,
-flat timing across both levels, and the targets that the command does not
-measure).
-
-The design is signed off: one ``make signoff`` from a clean checkout gave
-SIGNOFF PASS at both levels and passed the project's own checks (run
-release-01), and ``signoff/pending`` is empty. The README names the commit. On every change CI runs the ``lock``,
-``design``, ``bench``, ``mutants`` and ``coverage`` checks at both levels,
-the partition's flow through global placement with its checks, and the
-early sign-off of each level. ``make signoff`` builds both levels to GDS,
-runs the whole sign-off of each and then the project's own checks on the
-final databases.
+* The memories (the kit's ``fakeram7`` and ``fakeregfile`` macros) have
+  typical timing only, so sign-off and the views derate them by 10%, and
+  every figure through them is an estimate. The flat timing's slowest path
+  at the slow corner, +8.3 ps at ``nic_ej_data[60]``, leaves a NIC memory
+  (run release-03). The kit gives the memories no layout either, so they
+  are empty cells in both GDS files.
+* ASAP7 has no antenna rules and no device LVS deck. Sign-off's LVS
+  compares pins and nets only. Sign-off's DRC found no violation in either
+  level (run release-03). It runs the kit's deck on a sample of windows
+  (36 of the partition's 99 and 221 of the top's 1,104), and leaves out
+  the markers in rules that the kit's own blocks break too (13,982 and
+  90,517).
+* The read-back compares the top's views at the slow corner (setup) and
+  the fast corner (hold) with the flat timing at every port that has a
+  budget, in both modes, with the block's instance derated by 5%. The
+  views agree within -7.4 to +1.8 ps, against a bound of 10 ps (run
+  release-03). The typical view is read back for its pins only, and is
+  not compared.
+* The raw resets are not compared. Their paths to the reset
+  synchronizers are bounded with ``set_max_delay -ignore_clock_latency``,
+  which a timing view cannot carry, so you cannot take a reset bound at
+  your level from the view. Nor are ``scan_out`` in the functional mode,
+  where the block holds them at 0, and the pins that case analysis holds.
+* The views have no arcs for paths that the constraints cut with
+  exceptions carrying ``-through`` or ``-to``. The model writer of the
+  layout flow warns that it leaves them out, which can only make a view
+  tighter.
+* The partition's views carry no derate in their setup and hold
+  constraints, so the top's own sign-off, which reads them, sees the paths
+  into the partitions 5 to 18 ps more optimistic than the flat timing at
+  the slow corner. The flat timing, which passed at both corners, and the
+  top's views, which are written from the same flat netlists, do not rest
+  on them.
+* The hand-off SPEF is the layout flow's own extraction. Sign-off extracts
+  the same databases afresh with settings of its own, and its slack
+  differs from the hand-off reports: setup at the slow corner is +22.6 ps
+  at the top and +38.2 ps in the partition at sign-off, against +11.0 ps
+  and +30.5 ps in the hand-off reports (run release-03). At the top both
+  name the same worst path, whose wires the hand-off SPEF makes about
+  10 ps slower. Hold at the fast corner agrees within 0.3 ps.
+* No constraint times capture (``scan_mode`` 1 with ``scan_en`` 0), because
+  the shift constraints hold ``scan_en`` at 1, and no test patterns have
+  been generated.
