@@ -14,7 +14,9 @@ cell area in um2 as sign-off or the area check reads it.
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``
 and holds the main figures of the last whole run of each level, against
 which sign-off's ``record`` check compares later runs.
-``signoff-excerpts.rst`` holds short excerpts of those runs.
+``signoff-excerpts.rst`` holds short excerpts of those runs, and
+``timing-excerpts.rst`` excerpts of the hand-off timing reports, which
+``make handoff-excerpts`` writes.
 
 ============== ========== =========== ========= ========== ========= ========= ===== ======================
 Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)
@@ -60,6 +62,9 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `release-02`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     as port-10 and
                           signoff     +22.6                +8.9                        top-11
                           PASS
+`release-03`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     as release-02;
+                          release     +22.6                +8.9                        hand-off read
+                          PASS                                                         back
 ============== ========== =========== ========= ========== ========= ========= ===== ======================
 
 .. _port-01: port-01.rst
@@ -88,3 +93,4 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _top-11: top-11.rst
 .. _release-01: release-01.rst
 .. _release-02: release-02.rst
+.. _release-03: release-03.rst

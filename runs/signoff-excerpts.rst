@@ -1,13 +1,13 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off run of each level, from run release-02,
-a clean-checkout ``make signoff``, whose figures the README names. The full
+Short excerpts of the whole sign-off run of each level, from run release-03,
+the clean-checkout ``make release`` of release 1.0, whose figures the README names. The full
 reports are written to ``build/signoff/LEVEL`` by ``signoff run
 signoff/LEVEL.toml``. The ``lock`` check is not applicable in a clone
 without the locked copies beside it, and its line is left out.
 
-rtr_port (run release-02)
+rtr_port (run release-03)
 -------------------------
 
 .. code-block:: text
@@ -67,7 +67,7 @@ blocks break too), line and branch coverage 100%, mutants 96.7% (control
 100%). The lock check is not applicable in a clone without the locked
 copies beside it.
 
-pornic_rtr (run release-02)
+pornic_rtr (run release-03)
 ---------------------------
 
 .. code-block:: text
