@@ -14,7 +14,9 @@ if {$routed} {
 
 # Read the functional constraints without port drivers, which would count in
 # every arc of the model, and with scan enable free, so that the scan inputs
-# keep their arcs
+# keep their arcs. The model writer applies the constraints' derates to the
+# setup and hold checks of the inputs and leaves them out of the delay arcs,
+# which the top derates as those of any cell.
 set abstract_view 1
 set scan_en_free 1
 read_sdc $::env(PROJECT_ROOT)/constraints/rtr_port/func.sdc
@@ -25,12 +27,6 @@ read_sdc $::env(PROJECT_ROOT)/constraints/rtr_port/func.sdc
 unset_case_analysis [get_ports scan_mode]
 create_clock -name scan_clk -period 4000.0 [get_ports scan_clk]
 set_clock_groups -physically_exclusive -group scan_clk -group {core_clk rx_clk tx_clk}
-
-# Write the arcs without the cell and net derates, which the top applies to
-# the partition as to any cell. The memories keep their extra derate, because
-# the top cannot see that they have a typical view only.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
 
 # Take the extracted parasitics of a routed partition, else estimate them
 if {$routed} {
