@@ -63,38 +63,51 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Find each clock's reference register once, ahead of the port delays. The
+# layout flow reads this file again once the tree is built, and a measurement
+# between the -max and -min lines of a port would see the new -max beside the
+# -min of the first read, which the router reports as a hold delay over the
+# setup delay.
+set clocks core_clk
+foreach link $links {
+    lappend clocks ${link}_rx_clk ${link}_tx_clk
+}
+foreach clock $clocks {
+    set clock_reference($clock) [at_mean_arrival $clock]
+}
+
 # Link ports, each on its own receive or transmit clock
 foreach link $links {
     set rx_inputs [get_ports "${link}_rx_valid ${link}_rx_vc\[*\] ${link}_rx_tail ${link}_rx_ctrl
         ${link}_rx_phit\[*\] ${link}_rx_crc\[*\] ${link}_rx_credit_valid ${link}_rx_credit_vc\[*\]
         ${link}_rx_credit_init ${link}_rx_credit_count\[*\]"]
-    set_input_delay {*}[at_mean_arrival ${link}_rx_clk] -max 400 $rx_inputs
-    set_input_delay {*}[at_mean_arrival ${link}_rx_clk] -min 0 $rx_inputs
+    set_input_delay {*}$clock_reference(${link}_rx_clk) -max 400 $rx_inputs
+    set_input_delay {*}$clock_reference(${link}_rx_clk) -min 0 $rx_inputs
 
     set tx_outputs [get_ports "${link}_tx_valid ${link}_tx_vc\[*\] ${link}_tx_tail ${link}_tx_ctrl
         ${link}_tx_phit\[*\] ${link}_tx_crc\[*\] ${link}_tx_credit_valid ${link}_tx_credit_vc\[*\]
         ${link}_tx_credit_init ${link}_tx_credit_count\[*\]"]
-    set_output_delay {*}[at_mean_arrival ${link}_tx_clk] -max 400 $tx_outputs
-    set_output_delay {*}[at_mean_arrival ${link}_tx_clk] -min 0 $tx_outputs
+    set_output_delay {*}$clock_reference(${link}_tx_clk) -max 400 $tx_outputs
+    set_output_delay {*}$clock_reference(${link}_tx_clk) -min 0 $tx_outputs
 }
 
 # NIC injection (core_clk)
 set inject_inputs [get_ports {nic_inj_valid nic_inj_class nic_inj_data[*] nic_inj_tail}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 450 $inject_inputs
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $inject_inputs
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports nic_inj_ready[*]]
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports nic_inj_ready[*]]
+set_input_delay {*}$clock_reference(core_clk) -max 450 $inject_inputs
+set_input_delay {*}$clock_reference(core_clk) -min 0 $inject_inputs
+set_output_delay {*}$clock_reference(core_clk) -max 450 [get_ports nic_inj_ready[*]]
+set_output_delay {*}$clock_reference(core_clk) -min 0 [get_ports nic_inj_ready[*]]
 
 # NIC ejection (core_clk)
 set eject_outputs [get_ports {nic_ej_valid nic_ej_class nic_ej_data[*] nic_ej_tail nic_ej_error}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 450 $eject_outputs
-set_output_delay {*}[at_mean_arrival core_clk] -min 0 $eject_outputs
-set_input_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports nic_ej_ready[*]]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports nic_ej_ready[*]]
+set_output_delay {*}$clock_reference(core_clk) -max 450 $eject_outputs
+set_output_delay {*}$clock_reference(core_clk) -min 0 $eject_outputs
+set_input_delay {*}$clock_reference(core_clk) -max 450 [get_ports nic_ej_ready[*]]
+set_input_delay {*}$clock_reference(core_clk) -min 0 [get_ports nic_ej_ready[*]]
 
 # Scan enable, timed on the core clock
-set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.40 * $core_period}] [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_input_delay {*}$clock_reference(core_clk) -max [expr {0.40 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$clock_reference(core_clk) -min 0 [get_ports scan_en]
 
 # Scan chains on their own clocks: four for each partition in port order (two
 # core, one receive, one transmit), then the top's two core chains. In this
@@ -115,18 +128,18 @@ foreach link $links {
     foreach {clock period} [list core_clk $core_period core_clk $core_period \
             ${link}_rx_clk $rx_period ${link}_tx_clk $tx_period] {
         set lag [dict get $link_lag [lindex [split $clock _] end-1]]
-        set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period + $lag}] [get_ports scan_in[$chain]]
-        set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_in[$chain]]
-        set_output_delay {*}[at_mean_arrival $clock] -max [expr {0.20 * $period}] [get_ports scan_out[$chain]]
-        set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out[$chain]]
+        set_input_delay {*}$clock_reference($clock) -max [expr {0.20 * $period + $lag}] [get_ports scan_in[$chain]]
+        set_input_delay {*}$clock_reference($clock) -min 0 [get_ports scan_in[$chain]]
+        set_output_delay {*}$clock_reference($clock) -max [expr {0.20 * $period}] [get_ports scan_out[$chain]]
+        set_output_delay {*}$clock_reference($clock) -min 0 [get_ports scan_out[$chain]]
         incr chain
     }
 }
 foreach chain {32 33} {
-    set_input_delay {*}[at_mean_arrival core_clk] -max [expr {0.20 * $core_period}] [get_ports scan_in[$chain]]
-    set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}[at_mean_arrival core_clk] -max [expr {0.20 * $core_period}] [get_ports scan_out[$chain]]
-    set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_out[$chain]]
+    set_input_delay {*}$clock_reference(core_clk) -max [expr {0.20 * $core_period}] [get_ports scan_in[$chain]]
+    set_input_delay {*}$clock_reference(core_clk) -min 0 [get_ports scan_in[$chain]]
+    set_output_delay {*}$clock_reference(core_clk) -max [expr {0.20 * $core_period}] [get_ports scan_out[$chain]]
+    set_output_delay {*}$clock_reference(core_clk) -min 0 [get_ports scan_out[$chain]]
 }
 
 # The raw resets are asynchronous and reach only reset synchronizers. They have
