@@ -91,16 +91,27 @@ foreach link $links {
     set_output_delay {*}$clock_reference(${link}_tx_clk) -min 0 $tx_outputs
 }
 
+# Time the NIC outputs 50 ps tighter in the layout flow than the 450 ps
+# budget. This level counts the budget from its own registers' mean clock
+# arrival, which lies about 17 ps after the mean over the whole die, and the
+# flat timing read the ejection data 27 ps worse than this level at release
+# 1.0. The margin makes repair size the 80 um of wire to the east edge for
+# the die's budget. Sign-off and the timing views keep 450 ps.
+set nic_output_delay 450
+if {[info exists scan_en_free] && ![info exists abstract_view]} {
+    set nic_output_delay 500
+}
+
 # NIC injection (core_clk)
 set inject_inputs [get_ports {nic_inj_valid nic_inj_class nic_inj_data[*] nic_inj_tail}]
 set_input_delay {*}$clock_reference(core_clk) -max 450 $inject_inputs
 set_input_delay {*}$clock_reference(core_clk) -min 0 $inject_inputs
-set_output_delay {*}$clock_reference(core_clk) -max 450 [get_ports nic_inj_ready[*]]
+set_output_delay {*}$clock_reference(core_clk) -max $nic_output_delay [get_ports nic_inj_ready[*]]
 set_output_delay {*}$clock_reference(core_clk) -min 0 [get_ports nic_inj_ready[*]]
 
 # NIC ejection (core_clk)
 set eject_outputs [get_ports {nic_ej_valid nic_ej_class nic_ej_data[*] nic_ej_tail nic_ej_error}]
-set_output_delay {*}$clock_reference(core_clk) -max 450 $eject_outputs
+set_output_delay {*}$clock_reference(core_clk) -max $nic_output_delay $eject_outputs
 set_output_delay {*}$clock_reference(core_clk) -min 0 $eject_outputs
 set_input_delay {*}$clock_reference(core_clk) -max 450 [get_ports nic_ej_ready[*]]
 set_input_delay {*}$clock_reference(core_clk) -min 0 [get_ports nic_ej_ready[*]]
