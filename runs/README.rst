@@ -8,8 +8,11 @@ the fast corner once there is a clock tree. Before the clock tree, clocks
 are ideal and wires are estimated from placement, so hold figures are only
 indicative. Overflow is the global placer's final overflow until the
 design is routed, and then the global router's congested gcell edges. DRC
-counts the detailed router's faults. From the clock tree on, area gives
-cell area in um2 as sign-off or the area check reads it.
+counts the detailed router's faults. Cells, Cell area and Utilization are
+taken from each run's record, marked synthesized, placed or routed where
+the figure comes from another stage than the row's, and marked for taps
+where the record says whether they are counted. A figure that the record
+does not give is n/a.
 
 ``signoff.csv`` is written by ``signoff run signoff/LEVEL.toml --record``
 and holds the main figures of the last whole run of each level, against
@@ -18,54 +21,55 @@ which sign-off's ``record`` check compares later runs.
 ``timing-excerpts.rst`` excerpts of the hand-off timing reports, which
 ``make handoff-excerpts`` writes.
 
-============== ========== =========== ========= ========== ========= ========= ===== ======================
-Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Area (um2)
-============== ========== =========== ========= ========== ========= ========= ===== ======================
-`port-01`_     rtr_port   placement   -113.1    -3,965.3   -0.04     n/a       n/a   2,477 synthesized
-`port-02`_     rtr_port   placement   -24.1     -72.7      21.3      0.099     n/a   2,988 cells, 59.0%
-`port-03`_     rtr_port   placement   -18.5     -55.2      21.7      0.099     n/a   2,967 cells, 58.7%
-`sweep-01`_    both       synthesis   n/a       n/a        n/a       n/a       n/a   2,512 to 3,272 a
-                                                                                     partition, 3,234 top
-`top-01`_      pornic_rtr placement   -38.1     -4,253.8   21.2      0.100     n/a   4,459 cells
-`top-02`_      pornic_rtr placement   -139.6    -29,671.9  20.7      0.097     n/a   not kept
-`port-04`_     rtr_port   placement   0.0       0.0        22.1      0.099     n/a   2,954 cells, 60.2%
-`top-03`_      pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   4,527 cells
-`top-03`_      pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   4,510 cells
-`port-05`_     rtr_port   placement   0.0       0.0        n/a       0.099     n/a   3,042 cells, 55.0%
-`port-06`_     rtr_port   placement   0.0       0.0        22.1      0.100     n/a   3,034 cells, 53.5%
-`top-04`_      pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   not kept
-`top-04`_      pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   not kept
-`top-05`_      pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   4,886 cells
-`port-07`_     rtr_port   placement   0.0       0.0        20.9      n/a       n/a   17,733 cells, 53.5%
-`top-06`_      pornic_rtr placement   0.0       0.0        25.6      0.149     n/a   32,449 cells
-`early-01`_    pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a
-`ci-01`_       rtr_port   global      n/a       n/a        n/a       0.099     n/a   3,027 cells, 53.4%
+============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
+Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  DRC   Cells              Cell area (um2)     Utilization (%)
+============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
+`port-01`_     rtr_port   placement   -113.1    -3,965.3   -0.04     n/a       n/a   15,677 synthesized 2,477 synthesized   n/a
+`port-02`_     rtr_port   placement   -24.1     -72.7      21.3      0.099     n/a   17,960, no taps    2,988               59.0
+`port-03`_     rtr_port   placement   -18.5     -55.2      21.7      0.099     n/a   17,886             n/a                 n/a
+`sweep-01`_    both       synthesis   n/a       n/a        n/a       n/a       n/a   15,994 to 21,813   2,512 to 3,272      n/a
+                                                                                     a partition,       a partition,
+                                                                                     21,934 top         3,234 top
+`top-01`_      pornic_rtr placement   -38.1     -4,253.8   21.2      0.100     n/a   32,329, no taps    4,459               n/a
+`top-02`_      pornic_rtr placement   -139.6    -29,671.9  20.7      0.097     n/a   n/a                n/a                 n/a
+`port-04`_     rtr_port   placement   0.0       0.0        22.1      0.099     n/a   17,464             2,954               60.2
+`top-03`_      pornic_rtr placement   -4.1      -8.2       25.1      0.099     n/a   33,072             4,527               n/a
+`top-03`_      pornic_rtr placement   -32.8     -1,116.7   27.7      0.100     n/a   33,001             4,510               n/a
+`port-05`_     rtr_port   placement   0.0       0.0        n/a       0.099     n/a   19,139             3,041.5             55.0
+`port-06`_     rtr_port   placement   0.0       0.0        22.1      0.100     n/a   17,694, no taps    3,034.4, with taps  53.5
+`top-04`_      pornic_rtr placement   -226.9    -1,240.3   25.5      0.099     n/a   22,878 synthesized 3,364.7 synthesized n/a
+`top-04`_      pornic_rtr placement   -224.1    -1,358.2   n/a       0.099     n/a   n/a                n/a                 n/a
+`top-05`_      pornic_rtr placement   0.0       0.0        28.7      0.100     n/a   32,063             4,886, with taps    n/a
+`port-07`_     rtr_port   placement   0.0       0.0        20.9      n/a       n/a   17,733, no taps    n/a                 53.5
+`top-06`_      pornic_rtr placement   0.0       0.0        25.6      0.149     n/a   32,449, no taps    n/a                 n/a
+`early-01`_    pornic_rtr early       n/a       n/a        n/a       n/a       n/a   n/a                n/a                 n/a
+`ci-01`_       rtr_port   global      n/a       n/a        n/a       0.099     n/a   n/a                n/a                 53.4
                (CI)       placement
-`port-08`_     rtr_port   clock tree  -140.7    -128,628.9 +10.0     n/a       n/a   +0.7% by repair
-`port-09`_     rtr_port   sign-off    0.0       0.0        -98.0     0         0     3,219 um2
+`port-08`_     rtr_port   clock tree  -140.7    -128,628.9 +10.0     n/a       n/a   n/a                n/a                 n/a
+`port-09`_     rtr_port   sign-off    0.0       0.0        -98.0     0         0     n/a                n/a                 n/a
                           (first)                          (shift)
-`top-07`_      pornic_rtr clock tree  0.0       0.0        +10.0     n/a       n/a   3,228 hold buffers
-`top-08`_      pornic_rtr routed      n/a       n/a        n/a       3         2, 0  n/a
-`port-10`_     rtr_port   sign-off    +38.2     0.0        +6.1      0         0     3,156 um2, 55.5%
-                          PASS
-`top-09`_      pornic_rtr sign-off    +30.3     0.0        +8.8,     5         0     5,835 um2
+`top-07`_      pornic_rtr clock tree  0.0       0.0        +10.0     n/a       n/a   n/a                n/a                 n/a
+`top-08`_      pornic_rtr routed      n/a       n/a        n/a       3         2, 0  n/a                n/a                 n/a
+`port-10`_     rtr_port   sign-off    +38.2     0.0        +6.1      0         0     19,005 placed,     n/a                 55.5 routed
+                          PASS                                                       no taps
+`top-09`_      pornic_rtr sign-off    +30.3     0.0        +8.8,     5         0     n/a                5,834.5             n/a
                           open                             -22.7
                                                            (shift)
-`top-10`_      pornic_rtr sign-off    +40.1     0.0        +8.4      120       0     5,874 um2
+`top-10`_      pornic_rtr sign-off    +40.1     0.0        +8.4      120       0     n/a                n/a                 n/a
                           PASS
-`release-01`_  both       make        +38.2,    0.0        +6.1,     0, 120    0     as port-10 and
-                          signoff     +40.1                +8.4                        top-10
+`release-01`_  both       make        +38.2,    0.0        +6.1,     0, 120    0     n/a                3,156.2,            n/a
+                          signoff     +40.1                +8.4                                         5,874.2
                           PASS
-`top-11`_      pornic_rtr sign-off    +22.6     0.0        +8.9      33        0     5,468 um2
+`top-11`_      pornic_rtr sign-off    +22.6     0.0        +8.9      33        0     n/a                5,467.8             n/a
                           timing and
                           layout
-`release-02`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     as port-10 and
-                          signoff     +22.6                +8.9                        top-11
+`release-02`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     n/a                3,156.2,            n/a
+                          signoff     +22.6                +8.9                                         5,467.8
                           PASS
-`release-03`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     as release-02;
-                          release     +22.6                +8.9                        hand-off read
-                          PASS                                                         back
-============== ========== =========== ========= ========== ========= ========= ===== ======================
+`release-03`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     n/a                n/a                 n/a
+                          release     +22.6                +8.9
+                          PASS
+============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
 
 .. _port-01: port-01.rst
 .. _port-02: port-02.rst

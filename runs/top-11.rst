@@ -44,7 +44,7 @@ one track over the router's adjusted capacity (75% of the tracks), with
 free tracks left. Nearly all of them hold a pair of M5 power straps, whose
 M2-to-M5 via stacks take M4 tracks at every rail, and most are those whose
 strap pair straddles a gcell boundary, so both neighbouring gcells lose
-tracks. Detailed routing finishes them with no fault. Four further
+tracks. Detailed routing finishes them with no fault. Six further
 attempts at the allocator moved these edges but did not remove them, and
 each was dropped:
 
