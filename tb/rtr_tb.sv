@@ -14,8 +14,8 @@ module rtr_tb;
   localparam logic [15:0] MOVED = 16'h2B71;
   localparam real WATCHDOG_NS = 40000.0;
 
-  // A configuration write is certain to have landed this many core cycles after it was sent
-  localparam int CONFIG_SETTLE = 580;
+  // Cycles that a marker may take behind its configuration write
+  localparam int MARKER_LIMIT = 6000;
 
   // Two delays from a link input to the NIC differ by up to a core cycle at the receive FIFO
   localparam real CROSSING_SLACK_CYCLES = 1.5;
@@ -201,14 +201,15 @@ module rtr_tb;
     .nic_ej_error(nic_ej_error)
   );
 
-  // Count core cycles and keep the sources fed
-  always @(posedge core_clk) begin
-    env.core_cycles++;
-    env.generate_traffic();
+  // Keep the sources fed on the falling edge, so the generator never shares a time step with
+  // the NIC model or a test step. The clock may fall from X at time 0, before env is set.
+  always @(negedge core_clk) begin
+    if (env != null) env.generate_traffic();
   end
 
+  // Test steps resume after the NIC model's rising-edge cycle, in every simulator
   task automatic cycles(int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) @(env.nic.cycle_done);
   endtask
 
   // Links back in operation
@@ -344,7 +345,27 @@ module rtr_tb;
     wait_links(3000, "start-up");
   endtask
 
-  // Write the four registers from the NIC and let the write settle
+  // A configuration write has landed once the marker behind it has arrived
+  task automatic wait_landed(rtr_tb_packet p);
+    int waited;
+    waited = 0;
+    while (p.marker.state != PKT_DELIVERED && waited < MARKER_LIMIT) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (p.marker.state != PKT_DELIVERED) begin
+      env.error($sformatf("%s, the marker behind %s, did not arrive within %0d cycles", p.marker.describe(),
+                          p.describe(), MARKER_LIMIT));
+    end
+  endtask
+
+  // Send a configuration packet with its marker and wait until the write has landed
+  task automatic write_config(rtr_tb_packet p);
+    env.send(p);
+    wait_landed(p);
+  endtask
+
+  // Write the four registers from the NIC
   task automatic configure(logic [15:0] coord, logic [7:0] predict_en, logic [7:0] dateline,
                            logic [1:0] threshold);
     logic [7:0] address[$];
@@ -353,11 +374,9 @@ module rtr_tb;
     address = '{REG_COORD, REG_PREDICT_EN, REG_DATELINE, REG_THRESHOLD};
     data = '{32'(coord), 32'(predict_en), 32'(dateline), 32'(threshold)};
     p = env.config_packet(PORT_NIC, 1, address, data, -1);
-    env.send(p);
     env.note($sformatf("configure: coordinates %h, prediction %b, dateline %b, threshold %0d", coord,
                        predict_en, dateline, threshold));
-    wait_sent(p, 2000);
-    cycles(CONFIG_SETTLE);
+    write_config(p);
   endtask
 
   task automatic traffic(int mode, bit interleave);
@@ -504,7 +523,9 @@ module rtr_tb;
                             port_name(env.scoreboard.windows[i].port), env.scoreboard.windows[i].reason));
       end
     end
-    if (nic_inj_ready != 2'b11) env.error($sformatf("nic: injection ready is %b at the end", nic_inj_ready));
+    if (env.nic.inj_ready_seen != 2'b11) begin
+      env.error($sformatf("nic: injection ready is %b at the end", env.nic.inj_ready_seen));
+    end
 
     env.note($sformatf("packets: %0d made, %0d delivered, %0d dropped as specified, %0d lost to resets, %0d never sent",
                        env.scoreboard.created, env.scoreboard.delivered, env.scoreboard.dropped,
@@ -515,7 +536,7 @@ module rtr_tb;
     env.note($sformatf("flagged phits delivered: %0d, at the NIC: %0d", env.scoreboard.flagged_delivered,
                        env.nic.error_phits));
     if (env.stopped) return;
-    $display("FIGURE cycles %0d", env.core_cycles);
+    $display("FIGURE cycles %0d", env.nic.core_edges);
     if (env.errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -557,7 +578,7 @@ module rtr_tb;
     env.nic.release_reset();
     wait_sent(p, 2000);
     wait_links(4000, "the core reset");
-    cycles(CONFIG_SETTLE);
+    wait_landed(p);
   endtask
 
   task automatic reset_rx(int port, real pulse_ns, bit stop_clock);
@@ -1422,7 +1443,7 @@ module rtr_tb;
       while (low < 64 && waited < 1000) begin
         cycles(1);
         waited++;
-        low = nic_inj_ready[c] ? 0 : low + 1;
+        low = env.nic.inj_ready_seen[c] ? 0 : low + 1;
       end
       taken = env.nic.inject_phits[c] - start;
       env.note($sformatf("nic_class: class %0d took %0d phits before its ready stayed low", c, taken));
@@ -1444,7 +1465,7 @@ module rtr_tb;
       while (waited < 400 && other[$].state != PKT_DELIVERED) begin
         cycles(1);
         waited++;
-        if (nic_inj_ready[c]) begin
+        if (env.nic.inj_ready_seen[c]) begin
           env.error($sformatf("nic: class %0d ready rose while its buffer was full", c));
           break;
         end
@@ -1520,30 +1541,17 @@ module rtr_tb;
     finish_run();
   endtask
 
-  // Configuration from a link input can wait behind other packets of its VC, so each one is
-  // followed by a marker packet, and the next write waits until the marker has arrived
-  task automatic write_from_link(rtr_tb_packet p);
-    rtr_tb_packet marker;
-    int waited;
-    marker = env.marker_for(p);
-    env.send(p);
-    env.send(marker);
-    waited = 0;
-    while (marker.state != PKT_DELIVERED && waited < 6000) begin
-      cycles(8);
-      waited += 8;
-    end
-    if (marker.state != PKT_DELIVERED) env.error($sformatf("config: %s never arrived", marker.describe()));
-  endtask
-
+  // Each write waits for the marker behind it before the next, because a write from a link
+  // input can wait behind other packets of its VC and one from the NIC behind the NIC's own
   task automatic test_config();
     rtr_tb_packet p;
+    rtr_tb_packet q;
     router_config_t saved;
     logic [7:0] address[$];
     logic [31:0] data[$];
     configure(HOME, 8'h00, 8'h00, 2'd2);
 
-    // Keep the ejection uncongested, so each write from the NIC lands within its spread
+    // Keep the ejection uncongested, so each write lands soon
     traffic(MODE_MIXED, 1'b0);
     env.nic_percent = 5;
     env.load_percent = 3;
@@ -1552,21 +1560,22 @@ module rtr_tb;
     env.note("config: PREDICT_EN from the NIC during traffic");
     address = '{REG_PREDICT_EN};
     data = '{32'hFF};
-    env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+    write_config(env.config_packet(PORT_NIC, 1, address, data, -1));
     cycles(500);
 
     env.note("config: PREDICT_THRESHOLD from input yp");
     address = '{REG_THRESHOLD};
     data = '{32'd1};
-    write_from_link(env.config_packet(2, 1, address, data, -1));
+    write_config(env.config_packet(2, 1, address, data, -1));
     cycles(200);
 
     env.note("config: DATELINE from input zn");
     address = '{REG_DATELINE};
     data = '{32'h30};
-    write_from_link(env.config_packet(5, 0, address, data, -1));
+    write_config(env.config_packet(5, 0, address, data, -1));
     cycles(300);
 
+    // The marker behind the second packet also shows that the first has landed
     env.note("config: a flagged write and a bad H1 from input xn, a packet for another router");
     address = '{REG_PREDICT_EN, REG_THRESHOLD};
     data = '{32'h00, 32'd3};
@@ -1574,23 +1583,28 @@ module rtr_tb;
     saved = env.target;
     address = '{REG_DATELINE};
     data = '{32'hFF};
-    env.send(p);
-    p = env.config_packet(1, 1, address, data, -1);
-    env.add_fault(p, 1, FAULT_FLAG);
-    p.config_write = 1'b0;
+    q = env.config_packet(1, 1, address, data, -1);
+    env.add_fault(q, 1, FAULT_FLAG);
+    q.config_write = 1'b0;
     env.target = saved;
-    write_from_link(p);
+    p.marker = q.marker;
+    env.send(p, 1'b0);
+    write_config(q);
     env.send(env.route_packet(PORT_NIC, 3, 4, 1, TYPE_CONFIG));
     cycles(300);
 
     env.note("config: new coordinates and an unknown address from the NIC");
     address = '{8'h7F, REG_COORD, REG_DATELINE};
     data = '{32'hFFFF_FFFF, 32'(MOVED), 32'h00};
-    env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+    write_config(env.config_packet(PORT_NIC, 1, address, data, -1));
     cycles(800);
 
     // Send a short response packet right behind a long request packet, so both wait at the
-    // decoder together. They write different registers, because their order is free.
+    // decoder together. They write different registers, because their order is free. The
+    // traffic pauses first, because a packet of its own between the two can keep them apart.
+    env.mode = MODE_IDLE;
+    wait_sources(6000);
+    wait_quiet(200, 6000);
     env.note("config: DATELINE in a 16-phit request packet and COORD in a response packet behind it");
     address.delete();
     data.delete();
@@ -1605,7 +1619,11 @@ module rtr_tb;
     wait_sent(p, 2000);
     address = '{REG_COORD};
     data = '{32'(HOME)};
-    env.send(env.config_packet(PORT_NIC, 1, address, data, -1));
+    q = env.config_packet(PORT_NIC, 1, address, data, -1);
+    env.send(q);
+    traffic(MODE_MIXED, 1'b0);
+    wait_landed(p);
+    wait_landed(q);
     cycles(800);
     finish_run();
   endtask
@@ -1632,8 +1650,14 @@ module rtr_tb;
     logic [7:0] address[$];
     logic [31:0] data[$];
     logic [15:0] coord;
+    logic [7:0] predict_en;
+    logic [7:0] dateline;
+    logic [1:0] threshold;
     coord = 16'(env.rng.next());
-    configure(coord, 8'(env.rng.next()), 8'(env.rng.next()), 2'(env.rng.range(1, 3)));
+    predict_en = 8'(env.rng.next());
+    dateline = 8'(env.rng.next());
+    threshold = 2'(env.rng.range(1, 3));
+    configure(coord, predict_en, dateline, threshold);
     env.note($sformatf("random: seed %0d", seed));
     env.nic_percent = 12;
     env.stray_percent = 3;
@@ -1652,7 +1676,8 @@ module rtr_tb;
       env.nic.ready_percent[1] = env.rng.chance(30) ? env.rng.range(10, 90) : 100;
 
       // Invert DATELINE early, so every output uses both VC sets. The write waits behind the
-      // NIC's own backlog and the stalled ejection, so it can take a microsecond to land.
+      // NIC's own backlog and the stalled ejection, so it can take a microsecond to land, and
+      // the run goes on meanwhile. Its marker tells the scoreboard when it has.
       if (step == 2) begin
         address = '{REG_DATELINE};
         data = '{32'(~env.target.dateline)};
@@ -1682,7 +1707,7 @@ module rtr_tb;
     env.verbose = $test$plusargs("verbose");
     env.test = test;
     env.seed = seed;
-    env.rng = new(seed);
+    env.seed_generators(seed);
 
     // Clocks: core from the plusarg, receive at +200 ppm, transmit at 1 GHz, scan at 250 MHz
     env.clock_period[CORE_CLOCK] = period_ns;

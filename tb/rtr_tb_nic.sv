@@ -40,6 +40,7 @@ module rtr_tb_nic (
     nic_inj_data <= nic.inj_data;
     nic_inj_tail <= nic.inj_tail;
     nic_ej_ready <= {nic.ready_now[1], nic.ready_now[0]};
+    -> nic.cycle_done;
   end
 
 endmodule

@@ -71,8 +71,6 @@ package rtr_tb_pkg;
   localparam int ROUTER_WANT_CYCLES = 64;
   localparam real WANT_TOLERANCE_NS = 4.0;
 
-  // A configuration write takes effect at most this long after its packet's tail was sent
-  localparam real CONFIG_SPREAD_NS = 500.0;
   // Receive FIFO and synchronizer depth ahead of a link reset
   localparam real INPUT_MARGIN_NS = 60.0;
   // A router may repeat its request this long after one was answered
@@ -135,6 +133,7 @@ package rtr_tb_pkg;
     rtr_tb_packet marker;
 
     // Progress at the source and delivery
+    real t_queued;
     int sent;
     real t_first;
     real t_last;
@@ -559,6 +558,7 @@ package rtr_tb_pkg;
   class rtr_tb_neighbour;
     rtr_tb_env env;
     int port;
+    rtr_tb_random rng;
 
     // Transmitter toward the router, on the router's receive clock
     int tx_state;
@@ -618,6 +618,10 @@ package rtr_tb_pkg;
     int quiet_edges;
     int peak[NUM_VCS];
 
+    // Backlog of each class ahead of the latest transmit edge
+    real edge_time;
+    int edge_backlog[2];
+
     // Counters
     longint data_phits;
     longint tx_edges;
@@ -638,6 +642,8 @@ package rtr_tb_pkg;
     function new(rtr_tb_env owner, int index);
       env = owner;
       port = index;
+      rng = new(2 + index);
+      edge_time = -1.0;
       tx_state = TX_RESET;
       receiver_held = 1'b1;
       consume_percent = 100;
@@ -662,6 +668,25 @@ package rtr_tb_pkg;
 
     function bit idle();
       return backlog() == 0;
+    endfunction
+
+    function int class_phits(bit traffic_class);
+      int phits;
+      phits = 0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (vc_class(v) == traffic_class) begin
+          phits += send_queue[v].phits();
+          if (current[v] != null) phits += current[v].length - current[v].sent;
+        end
+      end
+      return phits;
+    endfunction
+
+    // A generator that runs in the time step of a transmit edge sees the backlog from before
+    // that edge, whichever of the two ran first
+    function int class_backlog(bit traffic_class);
+      if (edge_time == $realtime) return edge_backlog[traffic_class];
+      return class_phits(traffic_class);
     endfunction
 
     function void open_router_reset();
@@ -754,6 +779,9 @@ package rtr_tb_pkg;
       cycle_crc_flip = '0;
       tx_cycle++;
       rx_edges++;
+      edge_time = $realtime;
+      edge_backlog[0] = class_phits(1'b0);
+      edge_backlog[1] = class_phits(1'b1);
       if (tx_state == TX_RESET) begin
         c.crc = link_crc(c);
         return c;
@@ -833,7 +861,7 @@ package rtr_tb_pkg;
           end
         end else if ((interleave || !busy) && send_queue[v].size() > 0) begin
           p = send_queue[v].front();
-          if (credits[v] >= p.length) begin
+          if (credits[v] >= p.length && p.t_queued < $realtime) begin
             current[v] = send_queue[v].pop_front();
             next_slot[v] = tx_cycle + p.gap[0];
             busy = 1'b1;
@@ -1246,10 +1274,12 @@ package rtr_tb_pkg;
       end
     endfunction
 
+    // Draw on every edge, so that a change of pace never shifts the neighbour's stream
     function void consume();
       int v;
-      if (stall) return;
-      if (consume_percent < 100 && !env.rng.chance(consume_percent)) return;
+      int roll;
+      roll = rng.range(0, 99);
+      if (stall || roll >= consume_percent) return;
       for (int k = 0; k < NUM_VCS; k++) begin
         v = (consume_vc + k) % NUM_VCS;
         if (whole_phits[v] > 0) begin
@@ -1266,6 +1296,8 @@ package rtr_tb_pkg;
   // Network interface on the NIC port
   class rtr_tb_nic_model;
     rtr_tb_env env;
+    rtr_tb_random rng;
+    event cycle_done;
     rtr_tb_packet_queue queue[2];
     rtr_tb_packet current[2];
     int last_class;
@@ -1281,6 +1313,7 @@ package rtr_tb_pkg;
     longint eject_phits[2];
     longint inject_phits[2];
     longint core_edges;
+    logic [1:0] inj_ready_seen;
     int error_phits;
     bit watch_first_transfer;
 
@@ -1292,6 +1325,7 @@ package rtr_tb_pkg;
 
     function new(rtr_tb_env owner);
       env = owner;
+      rng = new(10);
       ready_percent[0] = 100;
       ready_percent[1] = 100;
       current[0] = null;
@@ -1336,7 +1370,9 @@ package rtr_tb_pkg;
                         bit ej_tail, bit ej_error, bit core_reset, bit unknown);
       rtr_tb_packet p;
       int c;
+      int roll;
       core_edges++;
+      inj_ready_seen = inj_ready;
 
       // Quiet from the cycle after the reset is asserted to the first cycle after it ends
       if (core_reset) begin
@@ -1378,9 +1414,11 @@ package rtr_tb_pkg;
           open_errs[ej_class].delete();
         end
       end
+      // Draw for both classes in every cycle, so the stream does not depend on the pattern
       ready_before = ready_now;
       for (int k = 0; k < 2; k++) begin
-        ready_now[k] = !stall[k] && (ready_percent[k] >= 100 || env.rng.chance(ready_percent[k]));
+        roll = rng.range(0, 99);
+        ready_now[k] = !stall[k] && roll < ready_percent[k];
       end
 
       // Injection: offer a class whose ready was high, alternating phit by phit
@@ -1392,7 +1430,9 @@ package rtr_tb_pkg;
       for (int k = 1; k <= 2; k++) begin
         c = (last_class + k) % 2;
         if (inj_ready[c]) begin
-          if (current[c] == null && queue[c].size() > 0) current[c] = queue[c].pop_front();
+          if (current[c] == null && queue[c].size() > 0 && queue[c].front().t_queued < $realtime) begin
+            current[c] = queue[c].pop_front();
+          end
           if (current[c] != null) begin
             p = current[c];
             inj_valid = 1'b1;
@@ -1436,9 +1476,9 @@ package rtr_tb_pkg;
     bit clock_running[NUM_CLOCKS];
     router_config_t target;
     real config_time[$];
-    real config_spread[$];
     router_config_t config_value[$];
     rtr_tb_packet config_marker[$];
+    real config_overridden[$];
     int errors;
     int error_limit;
     bit stopped;
@@ -1477,13 +1517,20 @@ package rtr_tb_pkg;
         clock_running[i] = 1'b1;
       end
       target = config_after_reset();
-      log_config(0.0, 0.0, target, null);
+      log_config(0.0, target, null);
       error_limit = 20;
       next_tag = 1;
       length_min = 2;
       length_max = 16;
       backlog_phits = 24;
       load_percent = 100;
+    endfunction
+
+    // Seed the bench's generator, and from it one for the NIC and one for each neighbour
+    function void seed_generators(int unsigned value);
+      rng = new(value);
+      nic.rng = new(rng.next());
+      foreach (link[i]) link[i].rng = new(rng.next());
     endfunction
 
     function string stamp();
@@ -1512,22 +1559,21 @@ package rtr_tb_pkg;
       if (verbose && !stopped) $display("%s %s", stamp(), message);
     endfunction
 
-    // Configuration history
-    function void log_config(real t, real spread, router_config_t value, rtr_tb_packet marker);
+    // Configuration history. A write has landed once its marker has arrived, and a core reset
+    // overrides every write before it. An entry without a marker (a reset) holds at once.
+    function void log_config(real t, router_config_t value, rtr_tb_packet marker);
       config_time.push_back(t);
-      config_spread.push_back(spread);
       config_value.push_back(value);
       config_marker.push_back(marker);
+      config_overridden.push_back(1.0e12);
     endfunction
 
-    // A write with a marker has landed once the marker, which follows it through the same
-    // buffers to the NIC, has arrived. Other writes land within their spread.
     function real config_settled(int index);
       rtr_tb_packet marker;
       marker = config_marker[index];
-      if (marker == null) return config_time[index] + config_spread[index];
-      if (marker.state == PKT_DELIVERED) return marker.t_done;
-      return 1.0e12;
+      if (marker == null) return config_time[index];
+      if (marker.state == PKT_DELIVERED && marker.t_done < config_overridden[index]) return marker.t_done;
+      return config_overridden[index];
     endfunction
 
     // The configuration certainly in effect at t, and every later one written by now
@@ -1558,14 +1604,18 @@ package rtr_tb_pkg;
 
     function void packet_finished(rtr_tb_packet p);
       if (p.config_write && !p.cut && !p.must_drop) begin
-        log_config($realtime, CONFIG_SPREAD_NS, p.config_after, p.marker);
+        if (p.marker == null) error($sformatf("bench sent %s, a configuration write, without a marker", p.describe()));
+        log_config($realtime, p.config_after, p.marker);
         trace($sformatf("%s sent, configuration becomes %h", p.describe(), p.config_after));
       end
     endfunction
 
     function void core_reset_config();
+      foreach (config_overridden[i]) begin
+        if (config_overridden[i] > $realtime) config_overridden[i] = $realtime;
+      end
       target = config_after_reset();
-      log_config($realtime, 0.0, target, null);
+      log_config($realtime, target, null);
     endfunction
 
     // VC of a class and dateline set at a link input
@@ -1701,15 +1751,20 @@ package rtr_tb_pkg;
       return p;
     endfunction
 
-    // Configuration writes for this router, where a flagged write phit is not applied
+    // Configuration writes for this router, where a flagged write phit is not applied. The
+    // packet gets its marker, which send() puts right behind it.
     function rtr_tb_packet config_packet(int source, int source_vc, logic [7:0] address[$],
                                          logic [31:0] data[$], int flagged_write);
       rtr_tb_packet p;
       router_config_t after;
+      logic [15:0] upper;
+      logic [7:0] lower;
       p = route_packet(source, PORT_NIC, 2 + address.size(), source_vc, TYPE_CONFIG);
       after = target;
       foreach (address[i]) begin
-        p.clean[2 + i] = {16'(rng.next()), address[i], 8'(rng.next()), data[i]};
+        upper = 16'(rng.next());
+        lower = 8'(rng.next());
+        p.clean[2 + i] = {upper, address[i], lower, data[i]};
         p.received[2 + i] = p.clean[2 + i];
         if (i == flagged_write) begin
           add_fault(p, 2 + i, FAULT_FLAG);
@@ -1719,23 +1774,41 @@ package rtr_tb_pkg;
       end
       p.config_write = 1'b1;
       p.config_after = after;
+      p.marker = marker_packet(source, source_vc, after);
       target = after;
       return p;
     endfunction
 
-    // Data packet to the NIC that follows a configuration packet from the same source and VC
-    function rtr_tb_packet marker_for(rtr_tb_packet p);
-      p.marker = route_packet(p.source, PORT_NIC, 2, p.source_vc, TYPE_DATA);
-      return p.marker;
+    // Data packet to the NIC from the source and VC of a configuration packet, addressed as that
+    // packet is. Routed before the write lands, it enters the ejection buffer behind the
+    // configuration packet, which the decoder must take first. With new coordinates it can also
+    // be routed after the write, and then it leaves on the port of the first changed dimension.
+    // Either way it arrives after the write has landed.
+    function rtr_tb_packet marker_packet(int source, int source_vc, router_config_t after);
+      rtr_tb_packet p;
+      p = route_packet(source, PORT_NIC, 2, source_vc, TYPE_DATA);
+      for (int d = 0; d < 4; d++) begin
+        if (coord_of(after.coord, d) != coord_of(target.coord, d)) begin
+          p.clean[0][H0_DIRECTION_LSB + 2 * d] = 1'b1;
+          p.received[0] = p.clean[0];
+          break;
+        end
+      end
+      return p;
     endfunction
 
-    function void send(rtr_tb_packet p);
+    // A packet that carries a marker is followed by it, unless the caller sends the marker later.
+    // A source starts a packet no earlier than its first edge after the time step that queued
+    // it, whichever process ran first in that step.
+    function void send(rtr_tb_packet p, bit with_marker = 1'b1);
+      p.t_queued = $realtime;
       scoreboard.add(p);
       if (p.source == PORT_NIC) begin
         nic.queue[p.source_vc].push_back(p);
       end else begin
         link[p.source].send_queue[p.source_vc].push_back(p);
       end
+      if (with_marker && p.marker != null) send(p.marker);
     endfunction
 
     function int random_length();
@@ -1758,6 +1831,8 @@ package rtr_tb_pkg;
       int out_port;
       int vc;
       int length;
+      int index;
+      int kind;
       length = random_length();
       if (source == PORT_NIC) begin
         vc = int'(traffic_class);
@@ -1781,7 +1856,9 @@ package rtr_tb_pkg;
       if (mode == MODE_MIXED && source != PORT_NIC) begin
         if (rng.chance(flag_percent)) add_fault(p, rng.range(0, length - 1), FAULT_FLAG);
         if (rng.chance(bit_error_percent)) begin
-          add_fault(p, rng.range(0, length - 1), rng.chance(50) ? FAULT_DATA : FAULT_CRC);
+          index = rng.range(0, length - 1);
+          kind = rng.chance(50) ? FAULT_DATA : FAULT_CRC;
+          add_fault(p, index, kind);
         end
         if (rng.chance(kill_percent)) p.kill_after = rng.range(1, length - 1);
         if (rng.chance(gap_percent)) begin
@@ -1795,20 +1872,10 @@ package rtr_tb_pkg;
     function int class_backlog(int source, bit traffic_class);
       int phits;
       rtr_tb_packet p;
-      phits = 0;
-      if (source == PORT_NIC) begin
-        phits += nic.queue[traffic_class].phits();
-        p = nic.current[traffic_class];
-        if (p != null) phits += p.length - p.sent;
-        return phits;
-      end
-      for (int v = 0; v < NUM_VCS; v++) begin
-        if (vc_class(v) == traffic_class) begin
-          phits += link[source].send_queue[v].phits();
-          p = link[source].current[v];
-          if (p != null) phits += p.length - p.sent;
-        end
-      end
+      if (source < NUM_LINKS) return link[source].class_backlog(traffic_class);
+      phits = nic.queue[traffic_class].phits();
+      p = nic.current[traffic_class];
+      if (p != null) phits += p.length - p.sent;
       return phits;
     endfunction
 
