@@ -9,6 +9,10 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 
+# OpenROAD, which draws the pictures and times the levels for the hand-off
+OPENROAD = openroad
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
+
 .PHONY: synth-port floorplan-port place-port check-port abstract-port cts-port route-port eco-port finish-port \
     views-port synth-top floorplan-top \
     place-top cts-top route-top eco-top finish-top sweep timing pictures final-pictures congestion-pictures \
@@ -342,7 +346,7 @@ timing: $(PORT)/place.done $(TOP)/place.done
 PICTURE_LEFS := $(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS) $(TOP_MACROS))
 define picture
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(1)" PICTURE_DEF=$(2) PICTURE_PNG=$(3) PICTURE_RESOLUTION=$(4) \
-	    openroad -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
+	    $(OPENROAD) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 endef
 
 pictures: $(PORT)/place.done $(TOP)/place.done
@@ -442,6 +446,7 @@ release:
 # Project checks that sign-off does not make: scan shift and four-state
 # simulations, flat timing, clock, area and floorplan figures
 include tools/sim_checks.mk
+include tools/sim_bench.mk
 include tests/sim_checks.mk
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk

@@ -10,22 +10,46 @@ HANDOFF_JOBS := 3
 # Library corners of the hand-off corners
 corner_lib = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 
+# Parasitics of each level as sign-off extracted and timed them, from the
+# sign-off run that make signoff leaves in build/signoff/LEVEL. Sign-off
+# extracts once with the kit's single RC rule set and copies the result to
+# each corner. LEVEL_slow.spef is its SS file (maximum RC) and
+# LEVEL_fast.spef its FF file, so the two hold the same values today. The
+# hand-off reports, the top's views and their comparison read these copies,
+# not the layout flow's own extraction in LEVEL/final.
+SIGNOFF_RUNS := $(BUILD)/signoff
+signoff_spef = $(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef
+SIGNOFF_SPEFS := $(foreach level,rtr_port pornic_rtr,$(foreach corner,SS FF,$(call signoff_spef,$(level),$(corner))))
+$(SIGNOFF_SPEFS):
+	@echo "handoff: no $@"
+	@echo "handoff: the hand-off takes the parasitics that sign-off extracted, so run make signoff first"
+	@exit 1
+
+# Copy the sign-off parasitics of a level, which must be newer than its
+# final layout: level, layout stamp, folder
+define copy_signoff_spef
+	@for file in $(call signoff_spef,$(1),SS) $(call signoff_spef,$(1),FF); do \
+	    test $$file -nt $(2) || { echo "handoff: $$file is older than the layout of $(1), run make signoff again"; \
+	        exit 1; }; done
+	cp $(call signoff_spef,$(1),SS) $(3)/$(1)_slow.spef
+	cp $(call signoff_spef,$(1),FF) $(3)/$(1)_fast.spef
+endef
+
 # Copies of the signed-off files, under the names that the views share
-$(HANDOFF_PORT)/copied: $(PORT)/finish.done $(PORT)/views/rtr_port.lef
+$(HANDOFF_PORT)/copied: $(PORT)/finish.done $(PORT)/views/rtr_port.lef $(call signoff_spef,rtr_port,SS) \
+    $(call signoff_spef,rtr_port,FF)
 	@mkdir -p $(HANDOFF_PORT)
+	$(call copy_signoff_spef,rtr_port,$(PORT)/finish.done,$(HANDOFF_PORT))
 	cp $(PORT)/final/rtr_port.gds $(PORT)/final/rtr_port.v $(PORT)/views/rtr_port.lef $(HANDOFF_PORT)/
 	cp $(foreach corner,slow typical fast,$(PORT)/views/rtr_port_$(corner).lib) $(HANDOFF_PORT)/
-	cp $(PORT)/final/rtr_port.spef $(HANDOFF_PORT)/rtr_port_slow.spef
-	cp $(PORT)/final/rtr_port.spef $(HANDOFF_PORT)/rtr_port_fast.spef
 	cp constraints/rtr_port/func.sdc $(HANDOFF_PORT)/rtr_port_func.sdc
 	cp constraints/rtr_port/shift.sdc $(HANDOFF_PORT)/rtr_port_shift.sdc
 	touch $@
 
-$(HANDOFF_TOP)/copied: $(TOP)/finish.done
+$(HANDOFF_TOP)/copied: $(TOP)/finish.done $(call signoff_spef,pornic_rtr,SS) $(call signoff_spef,pornic_rtr,FF)
 	@mkdir -p $(HANDOFF_TOP)
+	$(call copy_signoff_spef,pornic_rtr,$(TOP)/finish.done,$(HANDOFF_TOP))
 	cp $(TOP)/final/pornic_rtr.gds $(TOP)/final/pornic_rtr.v $(HANDOFF_TOP)/
-	cp $(TOP)/final/pornic_rtr.spef $(HANDOFF_TOP)/pornic_rtr_slow.spef
-	cp $(TOP)/final/pornic_rtr.spef $(HANDOFF_TOP)/pornic_rtr_fast.spef
 	cp constraints/pornic_rtr/func.sdc $(HANDOFF_TOP)/pornic_rtr_func.sdc
 	cp constraints/pornic_rtr/shift.sdc $(HANDOFF_TOP)/pornic_rtr_shift.sdc
 	touch $@
@@ -54,34 +78,50 @@ handoff-views: $(HANDOFF_TOP)/pornic_rtr.lef $(foreach corner,slow typical fast,
 
 # Timing reports of each level and of the flat router, one session for each
 # mode and corner. The slow sessions of the levels also write the
-# constraints as the final database holds them.
+# constraints as the final layout holds them.
 $(HANDOFF)/stamps/reports: FORCE
 	@$(STAMP) $@ flow/handoff/timing_report.tcl $(foreach level,rtr_port pornic_rtr,$(foreach mode,func shift, \
 	    constraints/$(level)/$(mode).sdc))
 
-# Session: folder, kind, design, mode, corner, extra variables
+# Session: folder, kind, design, mode, corner, timer, extra variables
 define report_session
 	@mkdir -p $(1)/reports
 	@echo "handoff: $(3) $(2) timing, $(4) mode, $(5) corner"
 	@REPORT_KIND=$(2) REPORT_DESIGN=$(3) REPORT_MODE=$(4) REPORT_CORNER=$(5) \
-	REPORT_OUT=$(1)/reports/$(4)_$(5).rpt $(6) \
-	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/handoff/timing_report.tcl > $(1)/reports/$(4)_$(5).log 2>&1 \
+	REPORT_OUT=$(1)/reports/$(4)_$(5).rpt $(7) \
+	    $(6) $(PROJECT_ROOT)/flow/handoff/timing_report.tcl > $(1)/reports/$(4)_$(5).log 2>&1 \
 	    || { tail -n 20 $(1)/reports/$(4)_$(5).log; exit 1; }
 	@grep "^report:" $(1)/reports/$(4)_$(5).log
 endef
 
 final_sdc = $(if $(filter slow,$(1)),REPORT_SDC_OUT=$(2)_$(3)_final.sdc,)
 
+# The functional mode of each level is timed in OpenROAD, which sign-off's
+# timing uses, from the final DEF. The router's timer picks another
+# reference register for the port budgets and times some cells slower,
+# which moved level slacks by up to 10.2 ps against sign-off in a trial on
+# the release-03 layouts. OpenROAD cannot read the router's database, so it
+# reads the DEF with the LEFs. Shift mode stays in the router: with the
+# kit's clock gate model and scan enable held at 1, OpenROAD passes no scan
+# clock edge through a gate and leaves about half the registers untimed.
+level_timer = $(if $(filter func,$(1)),$(OPENROAD_RUN),$(ROUTER_RUN))
+level_layout = $(if $(filter func,$(1)),REPORT_DEF=$(2).def REPORT_LEFS="$(3)",REPORT_ODB=$(4))
 $(HANDOFF_PORT)/reports/%.rpt: $(HANDOFF_PORT)/copied $(HANDOFF)/stamps/reports
 	$(call report_session,$(HANDOFF_PORT),level,rtr_port,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
-	    REPORT_ODB=$(PORT_RESULTS)/6_final.odb REPORT_SPEF=$(HANDOFF_PORT)/rtr_port_$(word 2,$(subst _, ,$*)).spef \
+	    $(call level_timer,$(word 1,$(subst _, ,$*))), \
+	    $(call level_layout,$(word 1,$(subst _, ,$*)),$(PORT)/final/rtr_port, \
+	        $(CELL_LEFS) $(call macro_lefs,$(PORT_MACROS)),$(PORT_RESULTS)/6_final.odb) \
+	    REPORT_SPEF=$(HANDOFF_PORT)/rtr_port_$(word 2,$(subst _, ,$*)).spef \
 	    REPORT_SDC=$(PROJECT_ROOT)/constraints/rtr_port/$(word 1,$(subst _, ,$*)).sdc \
 	    REPORT_LIBS="$(call cell_libs,$(call corner_lib,$(word 2,$(subst _, ,$*)))) $(call macro_libs,$(PORT_MACROS))" \
 	    $(call final_sdc,$(word 2,$(subst _, ,$*)),$(HANDOFF_PORT)/rtr_port,$(word 1,$(subst _, ,$*))))
 
 $(HANDOFF_TOP)/reports/%.rpt: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied $(HANDOFF)/stamps/reports
 	$(call report_session,$(HANDOFF_TOP),level,pornic_rtr,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
-	    REPORT_ODB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(HANDOFF_TOP)/pornic_rtr_$(word 2,$(subst _, ,$*)).spef \
+	    $(call level_timer,$(word 1,$(subst _, ,$*))), \
+	    $(call level_layout,$(word 1,$(subst _, ,$*)),$(TOP)/final/pornic_rtr, \
+	        $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(HANDOFF_PORT)/rtr_port.lef,$(TOP_RESULTS)/6_final.odb) \
+	    REPORT_SPEF=$(HANDOFF_TOP)/pornic_rtr_$(word 2,$(subst _, ,$*)).spef \
 	    REPORT_SDC=$(PROJECT_ROOT)/constraints/pornic_rtr/$(word 1,$(subst _, ,$*)).sdc \
 	    REPORT_LIBS="$(call cell_libs,$(call corner_lib,$(word 2,$(subst _, ,$*)))) $(call macro_libs,$(TOP_MACROS)) \
 	        $(HANDOFF_PORT)/rtr_port_$(word 2,$(subst _, ,$*)).lib" \
@@ -89,6 +129,7 @@ $(HANDOFF_TOP)/reports/%.rpt: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied $(HAN
 
 $(HANDOFF)/flat/reports/%.rpt: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied $(HANDOFF)/stamps/reports
 	$(call report_session,$(HANDOFF)/flat,flat,pornic_rtr,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
+	    $(ROUTER_RUN), \
 	    REPORT_PORT=rtr_port REPORT_PORT_NETLIST=$(HANDOFF_PORT)/rtr_port.v REPORT_TOP_NETLIST=$(HANDOFF_TOP)/pornic_rtr.v \
 	    REPORT_SPEF=$(HANDOFF_TOP)/pornic_rtr_$(word 2,$(subst _, ,$*)).spef \
 	    REPORT_PORT_SPEF=$(HANDOFF_PORT)/rtr_port_$(word 2,$(subst _, ,$*)).spef \
@@ -137,6 +178,17 @@ READBACK := $(BUILD)/readback
 READBACK_TIMER := --run "$(ROUTER_RUN)" --unmatched '$(ROUTER_UNMATCHED)'
 READBACK_LAYERS := --layer-map $(ASAP7)/KLayout/asap7.lyt
 READBACK_BOUNDS := --input-bound 10 --output-bound 10
+
+# Worst setup and hold slack of every capture clock in the level reports
+# against sign-off's own timing of the same mode and corner. In the
+# functional mode both time the same layout, parasitics and constraints in
+# OpenROAD, and agreed to 0.0 ps on every clock of the release-03 layouts,
+# so the bound covers the rounding of both reports. The router's timer of
+# the shift mode read up to 8.0 ps below sign-off there, always the more
+# pessimistic.
+SIGNOFF_SLACK_BOUND := 1
+SIGNOFF_SHIFT_SLACK_BOUND := 10
+
 .PHONY: handoff-readback
 handoff-readback:
 	$(PYTHON_EXE) -B flow/handoff/readback_gds.py --level rtr_port --gds $(HANDOFF_PORT)/rtr_port.gds \
@@ -179,6 +231,15 @@ handoff-readback:
 	    --jobs 2 --self-test > $(READBACK)/compare.log 2>&1 \
 	    || { grep -E "SUMMARY|FAIL|MISSED|Error" $(READBACK)/compare.log | tail -n 30; exit 1; }
 	@grep -E "SUMMARY|caught|self-test" $(READBACK)/compare.log
+	$(MAKE) --no-print-directory handoff-gap
+	python3 -B flow/handoff/signoff_slack.py --work $(READBACK)/signoff --bound $(SIGNOFF_SLACK_BOUND) \
+	    $(foreach level,rtr_port pornic_rtr,--reports $(level)=$(HANDOFF)/$(level)/reports \
+	        --signoff $(level)=$(SIGNOFF_RUNS)/$(level)) \
+	    --mode func --corner slow=SS --corner fast=FF --self-test
+	python3 -B flow/handoff/signoff_slack.py --work $(READBACK)/signoff-shift --bound $(SIGNOFF_SHIFT_SLACK_BOUND) \
+	    $(foreach level,rtr_port pornic_rtr,--reports $(level)=$(HANDOFF)/$(level)/reports \
+	        --signoff $(level)=$(SIGNOFF_RUNS)/$(level)) \
+	    --mode shift --corner slow=SS --corner fast=FF --self-test
 
 # Every view and report, then the read-back of the views
 handoff: $(TOP)/finish.done $(PORT)/views/rtr_port.lef
@@ -193,3 +254,4 @@ handoff: $(TOP)/finish.done $(PORT)/views/rtr_port.lef
 handoff-excerpts:
 	@test -n "$(RUN)" || { echo "handoff: name the run with RUN="; exit 1; }
 	python3 -B flow/handoff/excerpts.py --handoff $(HANDOFF) --run $(RUN) --out runs/timing-excerpts.rst
+include flow/handoff/gap.mk

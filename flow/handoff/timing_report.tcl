@@ -9,10 +9,18 @@ foreach lib $::env(REPORT_LIBS) {
     read_liberty $lib
 }
 
-# Load a level from its final database, or link the top's netlist with the
-# partition's netlist under each of its instances
-if {$kind eq "level"} {
-    read_db $::env(REPORT_ODB)
+# Load a level from its final database or from its final DEF, or link the
+# top's netlist with the partition's netlist under each of its instances
+if {$kind eq "level" && [info exists ::env(REPORT_DEF)]} {
+    foreach lef $::env(REPORT_LEFS) {
+        read_lef $lef
+    }
+    set layout $::env(REPORT_DEF)
+    read_def $layout
+    set copies {}
+} elseif {$kind eq "level"} {
+    set layout $::env(REPORT_ODB)
+    read_db $layout
     set copies {}
 } else {
     read_verilog $::env(REPORT_PORT_NETLIST)
@@ -81,6 +89,9 @@ if {[info exists ::env(REPORT_SDC_OUT)] && $::env(REPORT_SDC_OUT) ne ""} {
 
 set out [open $::env(REPORT_OUT) w]
 puts $out "Timing of $::env(REPORT_DESIGN) ($kind), mode $mode, corner $corner"
+if {$kind eq "level"} {
+    puts $out "Layout: [file tail $layout]"
+}
 puts $out "Parasitics: [file tail $::env(REPORT_SPEF)][expr {$kind eq "flat" ? " and [file tail $::env(REPORT_PORT_SPEF)] under 8 instances" : ""}]"
 puts $out "Constraints: [file tail $::env(REPORT_SDC)], clocks propagated"
 puts $out ""
@@ -119,11 +130,18 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 puts $out ""
 
-# Collect the port budgets from the constraints as written
+# Collect the port budgets, and the ports that case analysis holds
+# constant, from the constraints as written
 proc port_budgets {sdc} {
     set budgets {}
     set handle [open $sdc]
     while {[gets $handle line] >= 0} {
+        if {[regexp {^set_case_analysis\s+[01]\s+\[get_ports \{([^\}]+)\}\]\s*$} $line -> ports]} {
+            foreach port $ports {
+                dict set budgets $port constant 1
+            }
+            continue
+        }
         if {![regexp {^set_(input|output)_delay\s+(\S+)\s+-clock\s+\[get_clocks \{([^\}]+)\}\].*\s-(max|min)\s.*\[get_ports \{([^\}]+)\}\]\s*$} \
                 $line -> direction value clock bound ports]} {
             continue
@@ -165,7 +183,7 @@ foreach bus [lsort [dict keys $buses]] {
     set clock "-"
     set max "-"
     set min "-"
-    if {[dict exists $budgets $first]} {
+    if {[dict exists $budgets $first clock]} {
         set budget [dict get $budgets $first]
         set clock [dict get $budget clock]
         if {[dict exists $budget max]} { set max [dict get $budget max] }
@@ -176,9 +194,15 @@ foreach bus [lsort [dict keys $buses]] {
             "clock source"]
         continue
     }
+    # Leave out the ports held constant. OpenROAD gives them a slack all the
+    # same (-561.5 ps on the partition's scan_en in the functional mode),
+    # though no path starts or ends there.
     set setup {}
     set hold {}
     foreach port $ports {
+        if {[dict exists $budgets [get_name $port] constant]} {
+            continue
+        }
         foreach {list property} {setup slack_max hold slack_min} {
             set value [get_property $port $property]
             if {[string is double -strict $value] && abs($value) < 1e20} {
@@ -193,16 +217,28 @@ foreach bus [lsort [dict keys $buses]] {
 }
 puts $out ""
 
-# Give insertion and skew of every clock
-puts $out "Clock insertion and skew"
-foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    with_output_to_variable text { report_clock_latency -clock [get_clocks $clock] -digits 1 }
-    puts $out $text
-    with_output_to_variable text { report_clock_skew -setup -clock [get_clocks $clock] -digits 1 }
-    puts $out $text
-    with_output_to_variable text { report_clock_skew -hold -clock [get_clocks $clock] -digits 1 }
-    puts $out $text
+# Capture the text of a report command. OpenROAD's with_output_to_variable
+# catches an error of the command and goes on with the text it has, so the
+# error is kept here and fails the session.
+proc report_text {args} {
+    set ::report_error ""
+    with_output_to_variable text [list apply {{command} {
+        if {[catch {{*}$command} message]} {
+            set ::report_error $message
+        }
+    }} $args]
+    if {$::report_error ne ""} {
+        error "report: [lindex $args 0]: $::report_error"
+    }
+    return $text
 }
+
+# Give insertion and skew of every clock. Each report covers all clocks,
+# because OpenROAD's report_clock_skew fails when it is given -clocks.
+puts $out "Clock insertion and skew"
+puts $out [report_text report_clock_latency -digits 1]
+puts $out [report_text report_clock_skew -setup -digits 1]
+puts $out [report_text report_clock_skew -hold -digits 1]
 
 # Report the paths that the skew schedule left alone in every partition: the
 # memory read data toward the crossbar and the mispredict loop
@@ -237,13 +273,11 @@ if {$kind eq "flat" && $mode eq "func"} {
 
 # Worst path of each group, setup then hold
 puts $out "Worst setup path of each group"
-with_output_to_variable text { report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 }
-puts $out $text
+puts $out [report_text report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1]
 puts $out "Worst hold path of each group"
-with_output_to_variable text { report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 }
-puts $out $text
+puts $out [report_text report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1]
 close $out
 
 puts [format "report: %s %s %s %s setup WNS %.1f hold WNS %.1f, %d s" $::env(REPORT_DESIGN) $kind $mode $corner \
