@@ -69,6 +69,8 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `release-03`_  both       make        +38.2,    0.0        +6.1,     0, 33     0     n/a                n/a                 n/a
                           release     +22.6                +8.9
                           PASS
+`top-12`_      pornic_rtr sign-off    +38.3     0.0        +9.1      41        0     44,086 placed      5,514.5             n/a
+                          PASS
 ============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
 
 .. _port-01: port-01.rst
@@ -98,3 +100,4 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _release-01: release-01.rst
 .. _release-02: release-02.rst
 .. _release-03: release-03.rst
+.. _top-12: top-12.rst
