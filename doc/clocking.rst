@@ -106,31 +106,50 @@ edge, so the read path itself ends inside the partition and is the same in
 all eight copies. The crossbar slices in the spine then capture the
 partition's ``xb_out_*`` registers a full cycle later. The loop leaves the
 input partition at ``sa_kill`` and ends at the allocator's registers. The
-flat timing of both levels (``make handoff``, run release-03) gives these
-slacks in the functional mode:
+flat timing of both levels on sign-off's extraction (``make handoff``, run
+release-04) gives these slacks in the functional mode:
 
 ============ ============== ============== ============== ==============
 Partition    Memory read    ``xb_out`` to  Mispredict     Hold, worst of
              setup, slow    crossbar,      loop setup,    the three,
                             setup, slow    slow           fast
 ============ ============== ============== ============== ==============
-``xp``       406.3 ps       108.4 ps       124.3 ps       142.1 ps
-``xn``       406.3 ps       84.5 ps        168.6 ps       120.8 ps
-``yp``       406.3 ps       114.4 ps       323.1 ps       92.7 ps
-``yn``       406.3 ps       165.6 ps       314.8 ps       86.9 ps
-``zp``       406.3 ps       197.7 ps       315.8 ps       85.6 ps
-``zn``       406.3 ps       199.9 ps       301.6 ps       78.2 ps
-``wp``       406.3 ps       136.6 ps       192.6 ps       111.6 ps
-``wn``       406.3 ps       132.0 ps       160.0 ps       114.3 ps
+``xp``       402.7 ps       110.7 ps       202.0 ps       127.2 ps
+``xn``       402.7 ps       101.1 ps       155.4 ps       127.4 ps
+``yp``       402.7 ps       131.0 ps       289.4 ps       88.3 ps
+``yn``       402.7 ps       124.1 ps       272.3 ps       88.0 ps
+``zp``       402.7 ps       235.2 ps       304.4 ps       87.3 ps
+``zn``       402.7 ps       211.4 ps       303.8 ps       91.8 ps
+``wp``       402.7 ps       100.1 ps       213.8 ps       121.0 ps
+``wn``       402.7 ps       74.9 ps        181.8 ps       120.1 ps
 ============ ============== ============== ============== ==============
 
-The eastern partitions are not the tight ones. The allocator sits at the
-spine's centre, and the crossbar inputs run along the spine, so the west
-column's ``xn`` has the least setup slack toward the crossbar, and ``xp``
-the least on the loop. An offset on these paths would buy setup that none
-of them needs, and the fast corner's hold slack, at least 78.2 ps, would
-pay for it. The worst core-clock path of the flat timing, +8.3 ps at the
-slow corner, ends at a NIC ejection output and is not one of these.
+The eastern partitions are not the tight ones on the loop. The allocator
+sits at the spine's centre, and the crossbar inputs run along the spine,
+so the west column's ``xn`` has the least setup slack on the loop. Toward
+the crossbar ``wn`` has the least, because its crossbar edge lies under
+the NIC memories and its wires leave around them. An offset on these paths
+would buy setup that none of them needs, and the fast corner's hold slack,
+at least 87.3 ps, would pay for it. The worst core-clock path of the flat
+timing, +35.0 ps at the slow corner on sign-off's extraction, runs from a
+partition's request register into the allocator and is not one of these.
+
+Two extractions serve the flat timing. The hand-off's flat reports read
+the parasitics that sign-off extracted at each level, as the hand-off
+SPEF does. ``make flat-timing``, which the clock check and the README's
+table read, takes the layout flow's own extraction, which is the more
+pessimistic one for setup. On the layouts of run release-04 the two give:
+
+========================= ===================== =====================
+Flat, core clock          Layout flow's SPEF    Sign-off's SPEF
+========================= ===================== =====================
+Setup, slow corner        +23.3 ps              +35.0 ps
+Hold, fast corner         +6.3 ps               +6.1 ps
+========================= ===================== =====================
+
+The worst hold path, inside a partition, reads 0.2 ps worse on sign-off's
+extraction. Sign-off's own hold figure of the partition, +6.1 ps, comes
+from that extraction too.
 
 A group is advanced by giving the pins of each of its leaf nets a buffer
 of their own, fed from a net higher up the tree. The first try moved the
@@ -142,29 +161,28 @@ Measured trees
 --------------
 
 The figures below are from the flat timing of both levels at the slow
-corner, with the extracted parasitics of both (``make flat-timing
-clock-check``, runs top-11 and release-03, which built identical
-databases). Each sink is taken midway between its early
-and late arrival.
+corner, with the layout flow's extraction of both (``make flat-timing
+clock-check``, runs top-12 and release-04, which built identical
+databases). Each sink is taken midway between its early and late arrival.
 
 ======================== ============== ============ ============== ========
 Clock                    Insertion      Limit        Skew           Limit
 ======================== ============== ============ ============== ========
-``core_clk``             401.3 ps       595 ps       44.2 ps        100 ps
+``core_clk``             399.2 ps       595 ps       44.4 ps        100 ps
 ``<p>_rx_clk``           178.1-178.3 ps 350 ps       6.1 ps         80 ps
 ``<p>_tx_clk``           130.2-130.5 ps 350 ps       2.8 ps         80 ps
 ``rx_in_*`` offset       -51.8 ps       -50 +/- 20   712 sinks      150 ps
 ======================== ============== ============ ============== ========
 
 The latest core-clock sink is the read clock of a NIC injection memory, and
-the unscheduled sinks of both levels span 357.1 to 401.3 ps. The
+the unscheduled sinks of both levels span 354.8 to 399.2 ps. The
 partition's own tree takes about 200 ps of that from its pin (the
 ``max_clock_tree_path`` arc of its slow view).
 
-At the fast corner the same trees measure 275.8 ps of core-clock
-insertion with 39.8 ps of skew, 115.8 ps and 10.4 ps on the receive
-clocks, and 83.7 ps and 2.8 ps on the transmit clocks (``make handoff``,
-``skew_measured_fast.txt``, run release-03). The receive capture registers are then
+At the fast corner the same trees measure 272.8 ps of core-clock
+insertion with 36.7 ps of skew, 116.0 ps and 10.4 ps on the receive
+clocks, and 83.9 ps and 2.8 ps on the transmit clocks (``make handoff``,
+``skew_measured_fast.txt``, run release-04). The receive capture registers are then
 advanced by 27.3 ps, because the buffers that advance them are faster too.
 The schedule is written and judged at the slow corner, and the fast
 corner's offset only sets the hold margin of the receive inputs, which

@@ -10,13 +10,14 @@ with its four memories and the configuration decoder. You see the block
 only through the top's ports, which the interface document (PORNIC-RTR
 interface, section Top ports) lists with their widths and clocks.
 
-The layout described here is that of release 1.0, commit ``2e200d9``,
-built from a clean checkout in run release-03, which gave SIGNOFF PASS at
-both levels under sign-off's release bars and passed every check of the
-project's own. Its final databases are identical to those of run top-11.
-Every figure below names the run it comes from. Short excerpts of the
-sign-off reports and of the hand-off timing reports are in the documents
-Sign-off excerpts and Hand-off timing excerpts in ``runs/``.
+The layout described here is that of release 1.1, commit
+``5742ac1``, built from a clean checkout in run release-04, which
+gave SIGNOFF PASS at both levels under sign-off's release bars and passed
+every check of the project's own. The partition is laid out exactly as in
+release 1.0, and the top was laid out again in run top-12. Every figure
+below names the run it comes from. Short excerpts of the sign-off reports
+and of the hand-off timing reports are in the documents Sign-off excerpts
+and Hand-off timing excerpts in ``runs/``.
 
 Hand-off views
 --------------
@@ -40,9 +41,11 @@ File                     Content                                          Load i
                          from constraints without port driving cells
 ``LEVEL.v``              final netlist (the top's instantiates            gate-level simulation, equivalence and
                          ``rtr_port``, so you read both)                  test
-``LEVEL_CORNER.spef``    parasitics with maximum RC for the slow corner   flat timing with the netlists
-                         and minimum RC for the fast one, which are
-                         equal because ASAP7 has one RC rule set
+``LEVEL_CORNER.spef``    sign-off's own extraction, its SS file with      flat timing with the netlists
+                         maximum RC as ``LEVEL_slow.spef`` and its FF
+                         file with minimum RC as ``LEVEL_fast.spef``,
+                         which hold equal values because ASAP7 has one
+                         RC rule set
 ``LEVEL_MODE.sdc``       the source constraints of the modes func and     reading the budgets and their reasons
                          shift, which source the sign-off command's
                          port-budget procedures ``/opt/signoff/sdc.tcl``
@@ -51,23 +54,28 @@ File                     Content                                          Load i
                          propagated clocks, which need no such file
 ``scan_chains.txt``      every scan chain in shift order (section Scan)   test pattern generation
 ``reports/``             timing reports at the slow and fast corners in   comparison with your own timing
-                         both modes
+                         both modes, the functional mode timed in
+                         OpenROAD from the final DEF and the shift mode
+                         in the router
 ======================== ================================================ ======================================
 
 ``build/handoff/flat/reports/`` holds the flat timing of the top with all
-eight partitions, and ``build/handoff/skew_schedule.txt`` the written clock
-skew schedule with the reason for each offset. ``skew_measured_slow.txt``
+eight partitions on sign-off's extraction of both levels, and
+``build/handoff/skew_schedule.txt`` the written clock skew schedule with
+the reason for each offset. ``skew_measured_slow.txt``
 and ``skew_measured_fast.txt`` beside it give the trees and offsets that
 the flat timing measures. The schedule is judged at the slow corner, where
 its offsets are written, and the fast corner's figures are listed without
-a verdict. As its last step the target loads every view again and compares
-the top's Liberty view with the flat timing at the top's ports.
+a verdict. As its last steps the target loads every view again, compares
+the top's and the partition's timing views with the flat timing (section
+Limits of the views), and compares the level reports with sign-off's own
+timing.
 
 Timing views of the top
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's Liberty views are written from the top's netlist with the
-partition's netlist under all eight instances and the extracted
+partition's netlist under all eight instances and sign-off's extracted
 parasitics of both levels, so they carry the paths inside the partitions
 as they are. Two things decide how you set up your chip's timing.
 
@@ -86,8 +94,10 @@ at 0. In shift mode you set ``scan_mode`` and ``scan_en`` to 1 and hold
 
 Each clock pin of a view carries its shortest and longest clock tree path,
 so your clock tree tool can balance against the block. The partition's
-views are written without derates, because the top derates the partition
-like any other cell.
+views are written in the same way. They carry the constraints' derates
+(5%, and 10% on the memories) in their setup and hold checks and none in
+their delay arcs, and the top derates the partition's instance as any
+cell.
 
 Outline, orientation and pins
 -----------------------------
@@ -102,7 +112,7 @@ rtr_port     100.224 x 88.560      inside the top, the north row at R0 with     
                                    mirrored (MX) with its link edge south       and wires passing over it
 ============ ===================== ============================================ ======================================
 
-The top's pins are placed as below (run release-03, from the top's LEF). The
+The top's pins are placed as below (run release-04, from the top's LEF). The
 link pins are 0.024 x 0.084 um shapes on M5, and the pins on the west and
 east edges are 0.084 x 0.024 um shapes on M4. Within each group the pins
 follow in name order.
@@ -173,18 +183,18 @@ for each pattern table and 2.4 mW for each NIC memory, and feeds each level
 at its supply pins.
 
 ============ ======= =================== ==============================================
-Level        Limit   Drop (release-03)   Note
+Level        Limit   Drop (release-04)   Note
 ============ ======= =================== ==============================================
-pornic_rtr   1.5%    1.12% (7.1 mV)      worst at a cell beside the second ejection
-                                         memory
+pornic_rtr   1.5%    1.10% (6.9 mV)      worst on ``VSS`` at the clock buffer beside
+                                         the first injection memory
 rtr_port     1.5%    0.89% (5.6 mV)      fed at its own M6 pins
 ============ ======= =================== ==============================================
 
-The two levels' drops add, so the block takes at most 2.01% between your
+The two levels' drops add, so the block takes at most 1.99% between your
 M7 connection and its cells, and your own grid's drop up to the M7 straps
 comes on top of that. Sign-off's power on the testbench's workload at the
-slow corner is 376.4 mW for the whole block, of which 41.2 mW for each
-partition (run release-03).
+slow corner is 378.8 mW for the whole block, of which 41.4 mW for each
+partition (run release-04).
 
 Clocks
 ------
@@ -211,9 +221,9 @@ describes the trees.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The figures below are taken from the flat timing of both levels with their
-extracted parasitics (run release-03, ``build/checks/flat/slow`` and
-``build/checks/flat/fast``). Each clock sink is taken midway between its
+The figures below are taken from the flat timing of both levels with the
+layout flow's extraction of both (run release-04, ``build/checks/flat/slow``
+and ``build/checks/flat/fast``). Each clock sink is taken midway between its
 early and late arrival, which leaves out the derates. The link figures
 cover all eight ports, whose means differ by less than 0.5 ps, and the slow
 figures agree with the clocking document (Clock trees and skew schedule,
@@ -222,22 +232,22 @@ section Measured trees).
 ============================== ======== ========== ========== ========== ========
 Sinks                          Corner   Min (ps)   Mean (ps)  Max (ps)   Limit
 ============================== ======== ========== ========== ========== ========
-``core_clk``, 35,014 registers slow     357.1      369.2      393.8      595 ps
-``core_clk``, 44 memories      slow     367.2      383.5      401.3      595 ps
+``core_clk``, 35,014 registers slow     354.8      368.9      392.3      595 ps
+``core_clk``, 44 memories      slow     364.9      383.6      399.2      595 ps
 ``<p>_rx_clk``, 873 registers  slow     119.3      170.7      178.3      350 ps
 ``<p>_tx_clk``, 217 registers  slow     127.4      128.9      130.5      350 ps
-``core_clk``, 35,014 registers fast     236.0      248.8      271.3
-``core_clk``, 44 memories      fast     246.2      257.7      275.8
+``core_clk``, 35,014 registers fast     236.2      249.1      270.7
+``core_clk``, 44 memories      fast     246.3      258.2      272.8
 ``<p>_rx_clk``, 873 registers  fast     78.1       105.9      116.0
 ``<p>_tx_clk``, 217 registers  fast     80.9       82.4       83.9
 ============================== ======== ========== ========== ========== ========
 
 The earliest receive sinks are the 89 receive capture registers of each
 partition, which the skew schedule advances by 50 ps (measured -51.8 ps,
-run release-03) to save hold buffers on the receive inputs. The other
+run release-04) to save hold buffers on the receive inputs. The other
 receive registers lie between 172.0 and 178.3 ps at the slow corner. The
-spine's own 4,806 registers have a mean of 385.7 ps at the slow corner and
-261.6 ps at the fast one.
+spine's own 4,806 registers have a mean of 382.6 ps at the slow corner and
+259.9 ps at the fast one.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The registers of your chip that talk to
@@ -247,7 +257,7 @@ which is the mean insertion after the edge at the block's pin:
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``core_clk``   369.2 ps     248.8 ps
+``core_clk``   368.9 ps     249.1 ps
 ``<p>_rx_clk`` 170.7 ps     105.9 ps
 ``<p>_tx_clk`` 128.9 ps     82.4 ps
 ============== ============ ============
@@ -347,10 +357,48 @@ arrival lies nearest the mean, for the core clock and the scan clock. The
 top's database sees the partitions' registers only through their views,
 so the link budgets there have no reference pin and count from the clock
 pin. The flat timing counts every budget from the registers of both
-levels. Both passed in run release-03 (flat timing +8.3 ps setup at the
-slow corner and +6.3 ps hold at the fast one), so the link budgets hold
-whether you count them from the pin or from the registers. The written
-constraints take the reference pins of the slow corner.
+levels. Both passed in run release-04, so the link budgets hold whether
+you count them from the pin or from the registers. The written constraints
+take the reference pins of the slow corner.
+
+The flat timing was run on both extractions of the layouts. The hand-off's
+flat reports read sign-off's extraction, and the project's own check
+(``make flat-timing``) reads the layout flow's, because it is the more
+pessimistic for setup (run release-04).
+
+======================================== ============ ============
+Flat timing on the extraction of         Setup, slow  Hold, fast
+======================================== ============ ============
+sign-off (hand-off flat reports)         +35.0 ps     +6.1 ps
+the layout flow (``make flat-timing``)   +23.3 ps     +6.3 ps
+======================================== ============ ============
+
+On both, the worst setup path lies inside the block. It runs from the
+request register ``u_input.u_request.request[13]`` of ``u_port_zn`` into
+the allocator's ``owner_onehot`` registers. The NIC ports have the flat
+setup slack below at the slow corner (sign-off's extraction, run
+release-04).
+
+===================== ========= ===========
+Ports                 Direction Setup slack
+===================== ========= ===========
+``nic_inj_valid``     input     +91.7 ps
+``nic_inj_class``     input     +122.7 ps
+``nic_inj_data``      input     +84.9 ps
+``nic_inj_tail``      input     +90.1 ps
+``nic_inj_ready``     output    +93.5 ps
+``nic_ej_valid``      output    +102.2 ps
+``nic_ej_class``      output    +89.2 ps
+``nic_ej_data``       output    +68.7 ps
+``nic_ej_tail``       output    +82.5 ps
+``nic_ej_error``      output    +90.2 ps
+``nic_ej_ready``      input     +120.8 ps
+===================== ========= ===========
+
+Synthesis and the layout flow of the top time the NIC outputs against
+500 ps, 50 ps tighter than their budget, so that repair sized their wires
+for the budget as the flat timing counts it. Sign-off and the timing
+views keep 450 ps (``constraints/pornic_rtr/func.sdc``).
 
 Scan
 ----
@@ -371,9 +419,10 @@ When ``scan_en`` is 1, the chains shift on the rising edge and every clock
 gate is open. Each ``scan_out`` is gated with ``scan_en`` and reads 0 while
 ``scan_en`` is 0.
 
-The lengths below are traced in the final netlists of run release-03. Here p is the port index (``xp`` 0, ``xn`` 1, ``yp`` 2, ``yn`` 3,
-``zp`` 4, ``zn`` 5, ``wp`` 6, ``wn`` 7), and top chain 4p + k runs through
-chain k of partition p. The ASAP7 scan flip-flop has only an inverted
+The lengths below are traced in the final netlists of run release-04.
+Here p is the port index (``xp`` 0, ``xn`` 1, ``yp`` 2, ``yn`` 3, ``zp`` 4,
+``zn`` 5, ``wp`` 6, ``wn`` 7), and top chain 4p + k runs through chain k
+of partition p. The ASAP7 scan flip-flop has only an inverted
 output, so every flip-flop on a chain inverts, and so does each inverter
 that buffering left on it. With odd polarity ``scan_out`` shows the
 complement of the bit that entered at ``scan_in``.
@@ -405,7 +454,7 @@ asynchronous clear that no scan flip-flop offers. That leaves 82
 flip-flops in each partition and 2 in the spine off the chains. The scan
 shift simulation (``make scan-shift``) flushed every chain of both final
 netlists with every other input at 0, the resets included (run
-release-03).
+release-04).
 
 Protocols and configuration
 ---------------------------
@@ -447,46 +496,81 @@ Configuration packets).
 Limits of the views
 -------------------
 
+The read-back compares the views with the flat timing in two ways, both
+on sign-off's extraction. First, it times the top's views at the slow
+corner (setup) and the fast corner (hold) with the block's instance
+derated by 5%, and compares them with the flat timing at every port that
+has a budget, in both modes. The views differ from the flat timing by the
+figures below (run release-04).
+
+================= ======= ==================== ====================
+Mode, check       Ports   Inputs               Outputs
+================= ======= ==================== ====================
+func, slow setup  1,581   -3.5 to -0.8 ps      -2.0 to -0.6 ps
+func, fast hold   1,581   -0.5 to +1.7 ps      -3.8 to -0.8 ps
+shift, slow setup 1,615   -3.0 to +0.0 ps      -6.9 to -1.0 ps
+shift, fast hold  1,615   -1.7 to +0.6 ps      -2.8 to +0.1 ps
+================= ======= ==================== ====================
+
+That is -6.9 to +1.7 ps in all, against a bound of 10 ps. The typical
+view is read back for its pins only, and is not compared.
+
+Second, it times the top on the partition's views, as the top's own
+sign-off does, and compares the top's slack at every partition pin with
+the flat slack through that pin. The largest amounts by which the top's
+own slack is the more optimistic are these (run release-04):
+
+================= ======= ========================================
+Mode, check       Pins    Top more optimistic than flat, at most
+================= ======= ========================================
+func, slow setup  3,088   +3.9 ps
+func, fast hold   3,088   +2.2 ps
+shift, slow setup 3,120   +7.7 ps, on a path with 2.5 ns of slack
+shift, fast hold  2,360   +5.1 ps
+================= ======= ========================================
+
+The bound is 10 ps. The partition's views are written on the layout
+flow's extraction and the flat timing reads sign-off's, so the two part by
+a few ps on long paths. With the partition's views of release 1.0, which
+carried no derate in their checks, the top's own timing was up to 32.4 ps
+more optimistic in functional setup and 43.8 ps in shift setup.
+
 * The memories (the kit's ``fakeram7`` and ``fakeregfile`` macros) have
   typical timing only, so sign-off and the views derate them by 10%, and
-  every figure through them is an estimate. The flat timing's slowest path
-  at the slow corner, +8.3 ps at ``nic_ej_data[60]``, leaves a NIC memory
-  (run release-03). The kit gives the memories no layout either, so they
-  are empty cells in both GDS files.
+  every figure through them is an estimate (for example the memory read
+  setup slack of +402.7 ps in each partition, flat timing at the slow
+  corner, run release-04). The kit gives the memories no layout either,
+  so they are empty cells in both GDS files.
 * ASAP7 has no antenna rules and no device LVS deck. Sign-off's LVS
   compares pins and nets only. Sign-off's DRC found no violation in either
-  level (run release-03). It runs the kit's deck on a sample of windows
+  level (run release-04). It runs the kit's deck on a sample of windows
   (36 of the partition's 99 and 221 of the top's 1,104), and leaves out
   the markers in rules that the kit's own blocks break too (13,982 and
-  90,517).
-* The read-back compares the top's views at the slow corner (setup) and
-  the fast corner (hold) with the flat timing at every port that has a
-  budget, in both modes, with the block's instance derated by 5%. The
-  views agree within -7.4 to +1.8 ps, against a bound of 10 ps (run
-  release-03). The typical view is read back for its pins only, and is
-  not compared.
+  87,946).
 * The raw resets are not compared. Their paths to the reset
   synchronizers are bounded with ``set_max_delay -ignore_clock_latency``,
   which a timing view cannot carry, so you cannot take a reset bound at
-  your level from the view. Nor are ``scan_out`` in the functional mode,
-  where the block holds them at 0, and the pins that case analysis holds.
+  your level from the view. The same holds for the partition pins
+  ``rx_rst_n`` and ``tx_rst_n`` (16 pins), which the second comparison
+  lists apart. Nor are ``scan_out`` in the functional mode, where the
+  block holds them at 0, and the pins that case analysis holds.
 * The views have no arcs for paths that the constraints cut with
   exceptions carrying ``-through`` or ``-to``. The model writer of the
   layout flow warns that it leaves them out, which can only make a view
   tighter.
-* The partition's views carry no derate in their setup and hold
-  constraints, so the top's own sign-off, which reads them, sees the paths
-  into the partitions 5 to 18 ps more optimistic than the flat timing at
-  the slow corner. The flat timing, which passed at both corners, and the
-  top's views, which are written from the same flat netlists, do not rest
-  on them.
-* The hand-off SPEF is the layout flow's own extraction. Sign-off extracts
-  the same databases afresh with settings of its own, and its slack
-  differs from the hand-off reports: setup at the slow corner is +22.6 ps
-  at the top and +38.2 ps in the partition at sign-off, against +11.0 ps
-  and +30.5 ps in the hand-off reports (run release-03). At the top both
-  name the same worst path, whose wires the hand-off SPEF makes about
-  10 ps slower. Hold at the fast corner agrees within 0.3 ps.
+* The hand-off SPEF is sign-off's own extraction, and the level reports
+  agree with sign-off's timing of every capture clock (run release-04).
+  The functional mode is timed in OpenROAD, the timer that sign-off uses,
+  from the final DEF, and agrees to 0.0 ps (bound 1 ps). The shift mode is
+  timed in the router, whose timer reads 0 to 8.0 ps more pessimistic than
+  sign-off (bound 10 ps).
+* The shift mode stays in the router because OpenROAD, with the kit's
+  Liberty of the clock gate and ``scan_en`` held at 1, passes no rising
+  scan clock edge through a clock gate. That leaves about half the
+  registers without a clock in shift mode (2,568 of the partition's 4,871
+  register clock pins), while sign-off times them. If you time the shift
+  mode yourself in OpenSTA or OpenROAD, you must account for this, for
+  example by checking that no register clock pin is left unclocked.
 * No constraint times capture (``scan_mode`` 1 with ``scan_en`` 0), because
   the shift constraints hold ``scan_en`` at 1, and no test patterns have
   been generated.

@@ -71,6 +71,9 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
                           PASS
 `top-12`_      pornic_rtr sign-off    +38.3     0.0        +9.1      41        0     44,086 placed      5,514.5             n/a
                           PASS
+`release-04`_  both       make        +38.2,    0.0        +6.1,     0, 41     0     19,005 and         3,156.2 and         55.5 routed
+                          release     +38.3                +9.1                        44,086 placed      5,514.5             (partition)
+                          PASS
 ============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
 
 .. _port-01: port-01.rst
@@ -101,3 +104,4 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _release-02: release-02.rst
 .. _release-03: release-03.rst
 .. _top-12: top-12.rst
+.. _release-04: release-04.rst

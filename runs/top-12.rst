@@ -50,10 +50,15 @@ At ``u_port_xp``, for example, the inputs ``xb_in_phit`` read 142.25 ps at
 the top and 142.52 ps flat, and the outputs ``xb_out_phit`` 89.78 ps and
 93.32 ps. The outputs stay a few ps pessimistic at the top, which derates
 the whole clock-to-output arc without the credit for the clock path that
-both levels share. The read-back now bounds the optimistic gap at 5 ps and
-fails on damaged copies of the views (a setup or hold table 60 ps low, a
-pin's arcs dropped). The 16 raw reset pins of each mode are listed apart,
-because their 700 ps path bound cannot be carried by a view, as before.
+both levels share. The read-back of the hand-off makes the same
+comparison on sign-off's extraction, which the hand-off carries, while the
+views are written on the layout flow's. There the top's own timing is at
+most +3.9 ps optimistic in functional setup, +2.2 ps in functional hold,
++7.7 ps in shift setup (on a path with 2.5 ns of slack) and +5.1 ps in
+shift hold. The read-back bounds the optimistic gap at 10 ps and fails on
+damaged copies of the views (a setup or hold table 55 ps low, a pin's arcs
+dropped). The 16 raw reset pins of each mode are listed apart, because
+their 700 ps path bound cannot be carried by a view, as before.
 
 NIC outputs
 -----------
@@ -76,7 +81,7 @@ instead of the specification's 450 ps (``constraints/pornic_rtr/func.sdc``,
 with its reason). Sign-off and the timing views keep 450 ps.
 
 ====================== =============== ===============
-Flat, slow corner      release-03      top-12
+Flat, slow, flow SPEF  release-03      top-12
 ====================== =============== ===============
 ``nic_ej_data``        +8.3 ps         +73.5 ps
 ``nic_ej_tail``        +25.6 ps        +85.2 ps
@@ -87,7 +92,7 @@ Worst path of the die  +8.3 ps         +23.3 ps
 ====================== =============== ===============
 
 The die's worst path now runs from a partition's request register
-(``u_port_yp/u_input.u_request.request[13]``) to the allocator's
+(``u_port_zn/u_input.u_request.request[13]``) to the allocator's
 ``owner_onehot`` registers, the path that the top's own sign-off also
 names. A first attempt, a skew schedule row of -40 ps for the ejection
 registers, stopped the clock-tree stage, because most of them sit behind
