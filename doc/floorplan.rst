@@ -355,6 +355,7 @@ with estimated wires and ideal clocks. The view leaves the clock
 multiplexers free and carries arcs from both the functional clock pins and
 ``scan_clk``, so one view serves both modes. The top's constraints hold the
 clocks of the other mode low, because the view cannot see the partition's
-multiplexers. The view is written without the cell and net derates, which
-the top applies to the partition like any cell. Figures that rest on the
+multiplexers. The view carries the constraints' cell and net derates in
+the setup and hold checks of its inputs and none in its delay arcs, which
+the top derates as those of any cell. Figures that rest on the
 abstract, or on the typical-only timing of the memories, are estimates.
