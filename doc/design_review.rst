@@ -154,3 +154,62 @@ drop into 1.5% per level were found within budget. These figures rest on
 estimates until the first placed runs confirm them. The design as built
 adds register stages to the hit path (A2 and the receive CRC stage), and
 the README gives its measured latency against the limit of 10 cycles.
+
+ECO of release 1.2
+------------------
+
+The chip's NIC now offers on the injection ready of two cycles before (the
+N-2 rule). The plan of the ECO, with the NIC port section of the
+specification, was reviewed in the same way before the patch was written.
+The reviewers worked the cases cycle by cycle on a model of the injection
+side and searched every legal NIC choice with reads and rewinds at any
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 32 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ``core_rst_n`` asserts late in cycle N, after the NIC has sampled its ready as 1, and releases before the next rising edge. The synchronized reset then ends two edges later, and a NIC on the N-2 rule offers in the first cycle after the reset on the ready of cycle N. The router accepts that phit, although the interface says that no transfer is accepted then. A NIC on the N-1 rule offers in cycle N + 1, which is still in reset
+     - high
+     - The interface requires ``core_rst_n`` to stay asserted across at least one rising edge of ``core_clk``. The synchronized reset then covers the NIC's offer on the ready of cycle N, and the readies of the cycles that follow are 0. No register is added, because a register that ignores the first cycle's offer would serve only a pulse that spans no clock edge
+     - interface, section NIC port; ``reset_core`` on the N-2 rule. The bench does not drive a pulse shorter than a cycle
+   * - E2
+     - The specification and the interface state only the N-1 rule, and "ready stays high only while two more phits fit" cannot tell a count of 123 from 124
+     - medium
+     - Both documents state the N-2 rule for injection and the N-1 rule for ejection, and the interface gives the exact rule for the ready, with 123
+     - ``inj_fill``, which checks the ready in every cycle
+   * - E3
+     - A directed run that interleaves the classes phit by phit passes on the frozen RTL, because the count at a write then stays at 126
+     - medium
+     - ``inj_fill`` fills each class alone, back to back through the mark, before it fills both
+     - ``make eco-bench-frozen``: ``inj_fill`` fails on the frozen RTL
+   * - E4
+     - The plan said that a stalled class loses one entry. Under the N-2 rule it still fills all 128, and only a NIC on the N-1 rule stops at 127
+     - low
+     - The interface gives both figures
+     - ``inj_fill`` (128 and 127), ``nic_class`` (192 and 191)
+   * - E5
+     - The plan gave the ECO's sign-off configuration no targets of its own, so it could pass with another change or without the new run
+     - low
+     - Goals on cells added, removed, resized and moved and on nets rerouted, from the cones of the netlist compare, and the patched bench's twelve runs in the configuration
+     - ECO sign-off (goals, frozen, bench)
+   * - E6
+     - The copied cone of each ready register brings its own 8-bit pointer subtractor, and the old one stays because ``sa_avail`` still uses it
+     - low
+     - None. The ECO copies the cones as the compare gives them (46 cells, goal 48) and removes only the 6 gates that nothing else uses. Cutting the cones at existing nets would rest on a random-pattern match, and the duplicate costs little area
+     - ECO sign-off (frozen figures, equivalence)
+
+The count that the patch rests on held in the search: under the N-2 rule
+and a ready from a count of at most 123, the buffer holds at most 127
+phits when a phit arrives (126 under the N-1 rule, 127 for a NIC that mixes
+the rules), and the frozen count of 124 reaches 128. Packets dropped at the
+full mark (a late tail, an early tail, a packet past 16 phits) rewound
+without losing a good phit, in the model only. With the switch reading
+every cycle the rate stays at one phit a cycle. The readies fall at once
+and stay 0 in the first cycle after a reset.
