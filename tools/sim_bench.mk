@@ -26,7 +26,7 @@ define sim_bench_elab
 endef
 
 sim-bench-elab:
-	$(call sim_bench_elab,rtr_tb,tb/rtr_tb.sv)
+	$(call sim_bench_elab,rtr_tb,$(BENCH_TB)/rtr_tb.sv)
 
 sim-bench-latency-elab:
 	$(call sim_bench_elab,latency_tb,tests/latency/latency_tb.sv)
