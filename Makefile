@@ -450,3 +450,5 @@ include tools/sim_bench.mk
 include tests/sim_checks.mk
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
+include tb/eco_bench.mk

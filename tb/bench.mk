@@ -10,8 +10,10 @@ BENCH_PACKAGE := rtl/common/rtr_pkg.sv
 BENCH_RTL ?= $(BENCH_PACKAGE) \
     $(filter-out $(BENCH_PACKAGE),$(wildcard rtl/common/*.sv)) \
     $(wildcard rtl/macros/*.sv rtl/port/*.sv rtl/top/*.sv)
-BENCH_PACKAGES := tb/rtr_ref_pkg.sv tb/rtr_tb_pkg.sv
-BENCH_MODELS := tb/rtr_tb_clock.sv tb/rtr_tb_link.sv tb/rtr_tb_nic.sv
+# Testbench folder; the ECO's bench is a patched copy
+BENCH_TB ?= tb
+BENCH_PACKAGES = $(BENCH_TB)/rtr_ref_pkg.sv $(BENCH_TB)/rtr_tb_pkg.sv
+BENCH_MODELS = $(BENCH_TB)/rtr_tb_clock.sv $(BENCH_TB)/rtr_tb_link.sv $(BENCH_TB)/rtr_tb_nic.sv
 BENCH_SOURCES = $(BENCH_PACKAGE) $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGE),$(BENCH_RTL)) $(BENCH_MODELS)
 
 # One run per entry; test:seed adds +seed
@@ -23,11 +25,11 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_THRE
 
 .PHONY: bench bench-build bench-latency
 
-$(BENCH_DIR)/rtr_tb/Vrtr_tb: $(BENCH_SOURCES) tb/rtr_tb.sv
+$(BENCH_DIR)/rtr_tb/Vrtr_tb: $(BENCH_SOURCES) $(BENCH_TB)/rtr_tb.sv
 	@mkdir -p $(BENCH_DIR)
 	@echo "bench: building rtr_tb"
 	@$(VERILATOR) $(BENCH_FLAGS) --top-module rtr_tb -Mdir $(BENCH_DIR)/rtr_tb \
-	    $(BENCH_SOURCES) tb/rtr_tb.sv > $(BENCH_DIR)/rtr_tb.build.log 2>&1 \
+	    $(BENCH_SOURCES) $(BENCH_TB)/rtr_tb.sv > $(BENCH_DIR)/rtr_tb.build.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/rtr_tb.build.log; false; }
 
 bench-build: $(BENCH_DIR)/rtr_tb/Vrtr_tb
