@@ -154,15 +154,33 @@ exchange cuts ends at that RESYNC_REQ, with no KILL.
 NIC port
 ~~~~~~~~
 
-A transfer is a cycle with ``valid`` set. A side offers class c in cycle N
-only if ``ready[c]`` was 1 in cycle N-1. ``nic_inj_ready[c]`` is a register
-that stays high only while two more phits of class c fit. Phits of one
-class form whole packets in order, and the two classes may interleave phit
-by phit. Both readies and ``nic_ej_valid`` fall as soon as ``core_rst_n``
-asserts, without waiting for a clock edge, and stay 0 during the reset and
-in the first cycle after it, so no transfer is accepted then. An ejected
-packet is offered only after its tail has been written, so you do not see a
-killed fragment. ``nic_ej_error`` marks a phit whose error flag is set.
+A transfer is a cycle with ``valid`` set. The NIC offers class c on the
+injection side in cycle N only if ``nic_inj_ready[c]`` was 1 in cycle N-2.
+The router offers class c on the ejection side in cycle N only if
+``nic_ej_ready[c]`` was 1 in cycle N-1. Phits of one class form whole
+packets in order, and the two classes may interleave phit by phit. An
+ejected packet is offered only after its tail has been written, so you do
+not see a killed fragment. ``nic_ej_error`` marks a phit whose error flag
+is set.
+
+``nic_inj_ready[c]`` is a register. From the second cycle after a reset
+on, it is 1 in cycle N exactly when class c's injection buffer of 128 phits
+held at most 123 phits in cycle N-1. The count takes every phit written and not yet read, those of
+an open packet included. The phits of a dropped packet leave the count
+three cycles after the cycle in which its tail was offered. Every phit
+offered on the N-2 rule therefore fits, and a NIC that offers on the ready
+of the cycle before (N-1), or mixes the two rules, is also served. A NIC on
+the N-2 rule fills a class that is not read to 128 phits, and one on the
+N-1 rule to 127. Release 1.1 took the N-1 rule on both sides and set
+``nic_inj_ready[c]`` from a count of at most 124.
+
+Both readies and ``nic_ej_valid`` fall as soon as ``core_rst_n`` asserts,
+without waiting for a clock edge, and stay 0 during the reset and in the
+first cycle after it, so no transfer is accepted then. Under the N-2 rule
+this needs ``core_rst_n`` to stay asserted across at least one rising edge
+of ``core_clk``. A shorter pulse that asserts after the NIC has sampled its
+ready in that cycle lets the NIC offer two cycles later, in the first cycle
+after the reset, and the router accepts that phit.
 
 Partition pins
 --------------

@@ -521,11 +521,22 @@ NIC port
 --------
 
 The NIC port moves one phit per core cycle each way in two traffic classes.
-Each direction has one registered ready per class, and a side offers class
-c in a cycle only if ready[c] was 1 in the cycle before. A stalled request
-stream therefore never blocks responses. The router keeps
-``nic_inj_ready[c]`` high only while two more phits of class c fit, and
-samples ``nic_ej_ready`` into a register.
+Each direction has one registered ready per class. The NIC offers class c
+on the injection side in cycle N only if ``nic_inj_ready[c]`` was 1 in
+cycle N-2, because it registers the ready once more ahead of its offer
+logic. The router offers class c on the ejection side in cycle N only if
+``nic_ej_ready[c]`` was 1 in cycle N-1, and samples ``nic_ej_ready`` into a
+register. A stalled request stream therefore never blocks responses.
+
+The router sets ``nic_inj_ready[c]`` in cycle N only if class c's injection
+buffer held at most 123 phits in cycle N-1. A phit that the router writes in
+cycle W was offered in W-1 on a ready of W-3, whose count was taken in W-4.
+Reads and dropped packets only lower the count, and at most one phit is
+written in each of the cycles W-4 to W-1, so the buffer holds at most 127
+phits when the phit arrives. A NIC that offers on the ready of the cycle
+before (N-1) sees at most 126. Release 1.1 set the ready from a count of at
+most 124, which served only the N-1 rule, and the ECO of release 1.2
+(section RTL freeze) lowered it to 123.
 
 Injection has one 128-phit buffer per class. A packet is requested when its
 tail is in (store and forward), is routed from its H1 with ``COORD`` and is
@@ -709,3 +720,22 @@ called for no further RTL change. A later change to ``rtl/`` needs a reason
 from a sign-off report, a review row or a failing test, and is listed in
 this section with that reason. From the freeze on, CI also runs sign-off's
 coverage check at both levels.
+
+Changes after the freeze are made as ECOs on the released layout. ``rtl/``
+and the layout scripts of the release stay as they are, so that make
+rebuilds its database, and each change is a patch in ``eco/`` that make
+applies to a copy of the sources in ``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Release
+     - Patch
+     - Change and reason
+   * - 1.2
+     - ``nic_inj_ready_rtl.patch``
+     - The injection ready of each class is set from a used count of at most 123, not 124 (section NIC port). The chip's NIC offers on the ready of two cycles before, and with 124 a NIC offering at full rate into a class that is not read sends a phit into a full buffer. The ``inj_fill`` run shows the fault on the frozen RTL, where the overrun assertion fires and the phit is lost. No register is added
+   * - 1.2
+     - ``nic_inj_ready_tb.patch``
+     - The testbench's NIC offers on the N-2 rule by default (``+nic_offer_lag``) and the ``inj_fill`` run is added (testbench guide, section ECO bench)
