@@ -19,7 +19,7 @@ corner_lib = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 # not the layout flow's own extraction in LEVEL/final.
 SIGNOFF_RUNS := $(BUILD)/signoff
 signoff_spef = $(SIGNOFF_RUNS)/$(1)/parasitics/$(2).spef
-SIGNOFF_SPEFS := $(foreach level,rtr_port pornic_rtr,$(foreach corner,SS FF,$(call signoff_spef,$(level),$(corner))))
+SIGNOFF_SPEFS := $(foreach level,rtr_port $(SHIP_TOP_NAME),$(foreach corner,SS FF,$(call signoff_spef,$(level),$(corner))))
 $(SIGNOFF_SPEFS):
 	@echo "handoff: no $@"
 	@echo "handoff: the hand-off takes the parasitics that sign-off extracted, so run make signoff first"
@@ -46,10 +46,10 @@ $(HANDOFF_PORT)/copied: $(PORT)/finish.done $(PORT)/views/rtr_port.lef $(call si
 	cp constraints/rtr_port/shift.sdc $(HANDOFF_PORT)/rtr_port_shift.sdc
 	touch $@
 
-$(HANDOFF_TOP)/copied: $(TOP)/finish.done $(call signoff_spef,pornic_rtr,SS) $(call signoff_spef,pornic_rtr,FF)
+$(HANDOFF_TOP)/copied: $(SHIP_TOP_DONE) $(call signoff_spef,$(SHIP_TOP_NAME),SS) $(call signoff_spef,$(SHIP_TOP_NAME),FF)
 	@mkdir -p $(HANDOFF_TOP)
-	$(call copy_signoff_spef,pornic_rtr,$(TOP)/finish.done,$(HANDOFF_TOP))
-	cp $(TOP)/final/pornic_rtr.gds $(TOP)/final/pornic_rtr.v $(HANDOFF_TOP)/
+	$(call copy_signoff_spef,$(SHIP_TOP_NAME),$(SHIP_TOP_DONE),$(HANDOFF_TOP))
+	cp $(SHIP_TOP_FINAL)/pornic_rtr.gds $(SHIP_TOP_FINAL)/pornic_rtr.v $(HANDOFF_TOP)/
 	cp constraints/pornic_rtr/func.sdc $(HANDOFF_TOP)/pornic_rtr_func.sdc
 	cp constraints/pornic_rtr/shift.sdc $(HANDOFF_TOP)/pornic_rtr_shift.sdc
 	touch $@
@@ -69,7 +69,7 @@ $(HANDOFF_TOP)/pornic_rtr_%.lib: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied $(
 	@grep "^view:" $(HANDOFF_TOP)/view_$*.log
 
 $(HANDOFF_TOP)/pornic_rtr.lef: $(HANDOFF_TOP)/copied flow/handoff/top_lef.tcl
-	@VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	@VIEW_ODB=$(SHIP_TOP_RESULTS)/6_final.odb VIEW_LEF=$@ \
 	    $(ROUTER_RUN) $(PROJECT_ROOT)/flow/handoff/top_lef.tcl > $(HANDOFF_TOP)/lef.log 2>&1 \
 	    || { rm -f $@; tail -n 20 $(HANDOFF_TOP)/lef.log; exit 1; }
 	@grep "^view:" $(HANDOFF_TOP)/lef.log
@@ -119,8 +119,8 @@ $(HANDOFF_PORT)/reports/%.rpt: $(HANDOFF_PORT)/copied $(HANDOFF)/stamps/reports
 $(HANDOFF_TOP)/reports/%.rpt: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied $(HANDOFF)/stamps/reports
 	$(call report_session,$(HANDOFF_TOP),level,pornic_rtr,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)), \
 	    $(call level_timer,$(word 1,$(subst _, ,$*))), \
-	    $(call level_layout,$(word 1,$(subst _, ,$*)),$(TOP)/final/pornic_rtr, \
-	        $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(HANDOFF_PORT)/rtr_port.lef,$(TOP_RESULTS)/6_final.odb) \
+	    $(call level_layout,$(word 1,$(subst _, ,$*)),$(SHIP_TOP_FINAL)/pornic_rtr, \
+	        $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(HANDOFF_PORT)/rtr_port.lef,$(SHIP_TOP_RESULTS)/6_final.odb) \
 	    REPORT_SPEF=$(HANDOFF_TOP)/pornic_rtr_$(word 2,$(subst _, ,$*)).spef \
 	    REPORT_SDC=$(PROJECT_ROOT)/constraints/pornic_rtr/$(word 1,$(subst _, ,$*)).sdc \
 	    REPORT_LIBS="$(call cell_libs,$(call corner_lib,$(word 2,$(subst _, ,$*)))) $(call macro_libs,$(TOP_MACROS)) \
@@ -158,7 +158,7 @@ $(HANDOFF_TOP)/scan_chains.txt: $(HANDOFF_TOP)/copied $(HANDOFF_PORT)/copied tes
 # judged at the slow corner, where its offsets are written. At the fast
 # corner the offsets shrink with the delay of their buffers, so that
 # corner's figures are listed without a verdict.
-$(HANDOFF)/skew_schedule.txt: flow/checks/skew_schedule.txt $(TOP)/finish.done $(PORT)/finish.done
+$(HANDOFF)/skew_schedule.txt: flow/checks/skew_schedule.txt $(SHIP_TOP_DONE) $(PORT)/finish.done
 	@mkdir -p $(HANDOFF)
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) CLOCK_CORNERS=slow clock-check > $(HANDOFF)/skew_measured_slow.txt 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/skew_measured_slow.txt; exit 1; }
@@ -234,15 +234,15 @@ handoff-readback:
 	$(MAKE) --no-print-directory handoff-gap
 	python3 -B flow/handoff/signoff_slack.py --work $(READBACK)/signoff --bound $(SIGNOFF_SLACK_BOUND) \
 	    $(foreach level,rtr_port pornic_rtr,--reports $(level)=$(HANDOFF)/$(level)/reports \
-	        --signoff $(level)=$(SIGNOFF_RUNS)/$(level)) \
+	        --signoff $(level)=$(SIGNOFF_RUNS)/$(if $(filter pornic_rtr,$(level)),$(SHIP_TOP_NAME),$(level))) \
 	    --mode func --corner slow=SS --corner fast=FF --self-test
 	python3 -B flow/handoff/signoff_slack.py --work $(READBACK)/signoff-shift --bound $(SIGNOFF_SHIFT_SLACK_BOUND) \
 	    $(foreach level,rtr_port pornic_rtr,--reports $(level)=$(HANDOFF)/$(level)/reports \
-	        --signoff $(level)=$(SIGNOFF_RUNS)/$(level)) \
+	        --signoff $(level)=$(SIGNOFF_RUNS)/$(if $(filter pornic_rtr,$(level)),$(SHIP_TOP_NAME),$(level))) \
 	    --mode shift --corner slow=SS --corner fast=FF --self-test
 
 # Every view and report, then the read-back of the views
-handoff: $(TOP)/finish.done $(PORT)/views/rtr_port.lef
+handoff: $(SHIP_TOP_DONE) $(PORT)/views/rtr_port.lef
 	$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) THREADS=4 handoff-views handoff-reports $(HANDOFF)/skew_schedule.txt \
 	    $(HANDOFF_PORT)/scan_chains.txt $(HANDOFF_TOP)/scan_chains.txt
 	$(MAKE) --no-print-directory THREADS=4 handoff-readback
