@@ -16,6 +16,23 @@ pornic_rtr,setup_slack_ns,0.038306
 pornic_rtr,synth_cells,23227
 pornic_rtr,timed_endpoints,25134
 pornic_rtr,wire_length_um,422398
+pornic_rtr_eco,bench_cycles,3287
+pornic_rtr_eco,bench_port_throughput_pct,99.8
+pornic_rtr_eco,bench_steady_end_ns,2267.2
+pornic_rtr_eco,bench_steady_start_ns,489.4
+pornic_rtr_eco,cell_area_um2,5518.54
+pornic_rtr_eco,core_area_um2,105880
+pornic_rtr_eco,die_area_um2,107365
+pornic_rtr_eco,excepted_endpoints,856
+pornic_rtr_eco,exceptions,13
+pornic_rtr_eco,hold_slack_ns,0.00908
+pornic_rtr_eco,max_delays_ns,0.7
+pornic_rtr_eco,period_ns,0.8889
+pornic_rtr_eco,power_mw,378.793
+pornic_rtr_eco,setup_slack_ns,0.038306
+pornic_rtr_eco,synth_cells,23108
+pornic_rtr_eco,timed_endpoints,25134
+pornic_rtr_eco,wire_length_um,422552
 rtr_port,bench_cycles,3287
 rtr_port,bench_port_throughput_pct,99.8
 rtr_port,bench_steady_end_ns,2267.2
