@@ -4,7 +4,7 @@
 # ECO's bench is the patched copy in build/eco/src. Its twelve runs are those
 # of sign-off, whose nic_class run also makes the unread fills of inj_fill,
 # and inj_fill runs alone as well.
-ECO_BENCH_RUNS := $(BENCH_RUNS) inj_fill
+ECO_BENCH_RUNS := $(filter-out inj_fill,$(BENCH_RUNS)) inj_fill
 ECO_BENCH_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL) $(sort $(wildcard rtl/macros/*.sv)))
 ECO_FROZEN_RTL := $(PACKAGE) $(filter-out $(PACKAGE),$(sort $(wildcard rtl/common/*.sv))) \
     $(sort $(wildcard rtl/macros/*.sv rtl/port/*.sv rtl/top/*.sv))
