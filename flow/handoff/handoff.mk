@@ -26,13 +26,14 @@ $(SIGNOFF_SPEFS):
 	@exit 1
 
 # Copy the sign-off parasitics of a level, which must be newer than its
-# final layout: level, layout stamp, folder
+# final layout: sign-off run, layout stamp, folder, and the level name of
+# the copies if it differs from the run's
 define copy_signoff_spef
 	@for file in $(call signoff_spef,$(1),SS) $(call signoff_spef,$(1),FF); do \
 	    test $$file -nt $(2) || { echo "handoff: $$file is older than the layout of $(1), run make signoff again"; \
 	        exit 1; }; done
-	cp $(call signoff_spef,$(1),SS) $(3)/$(1)_slow.spef
-	cp $(call signoff_spef,$(1),FF) $(3)/$(1)_fast.spef
+	cp $(call signoff_spef,$(1),SS) $(3)/$(or $(4),$(1))_slow.spef
+	cp $(call signoff_spef,$(1),FF) $(3)/$(or $(4),$(1))_fast.spef
 endef
 
 # Copies of the signed-off files, under the names that the views share
@@ -48,7 +49,7 @@ $(HANDOFF_PORT)/copied: $(PORT)/finish.done $(PORT)/views/rtr_port.lef $(call si
 
 $(HANDOFF_TOP)/copied: $(SHIP_TOP_DONE) $(call signoff_spef,$(SHIP_TOP_NAME),SS) $(call signoff_spef,$(SHIP_TOP_NAME),FF)
 	@mkdir -p $(HANDOFF_TOP)
-	$(call copy_signoff_spef,$(SHIP_TOP_NAME),$(SHIP_TOP_DONE),$(HANDOFF_TOP))
+	$(call copy_signoff_spef,$(SHIP_TOP_NAME),$(SHIP_TOP_DONE),$(HANDOFF_TOP),pornic_rtr)
 	cp $(SHIP_TOP_FINAL)/pornic_rtr.gds $(SHIP_TOP_FINAL)/pornic_rtr.v $(HANDOFF_TOP)/
 	cp constraints/pornic_rtr/func.sdc $(HANDOFF_TOP)/pornic_rtr_func.sdc
 	cp constraints/pornic_rtr/shift.sdc $(HANDOFF_TOP)/pornic_rtr_shift.sdc
