@@ -106,8 +106,9 @@ edge, so the read path itself ends inside the partition and is the same in
 all eight copies. The crossbar slices in the spine then capture the
 partition's ``xb_out_*`` registers a full cycle later. The loop leaves the
 input partition at ``sa_kill`` and ends at the allocator's registers. The
-flat timing of both levels on sign-off's extraction (``make handoff``, run
-release-04) gives these slacks in the functional mode:
+flat timing of both levels on sign-off's extraction (``make handoff``, runs
+release-04 and release-06, which agree in every figure of the table) gives
+these slacks in the functional mode:
 
 ============ ============== ============== ============== ==============
 Partition    Memory read    ``xb_out`` to  Mispredict     Hold, worst of
@@ -138,7 +139,8 @@ Two extractions serve the flat timing. The hand-off's flat reports read
 the parasitics that sign-off extracted at each level, as the hand-off
 SPEF does. ``make flat-timing``, which the clock check and the README's
 table read, takes the layout flow's own extraction, which is the more
-pessimistic one for setup. On the layouts of run release-04 the two give:
+pessimistic one for setup. On the layouts of runs release-04 and
+release-06 the two give:
 
 ========================= ===================== =====================
 Flat, core clock          Layout flow's SPEF    Sign-off's SPEF
@@ -162,8 +164,8 @@ Measured trees
 
 The figures below are from the flat timing of both levels at the slow
 corner, with the layout flow's extraction of both (``make flat-timing
-clock-check``, runs top-12 and release-04, which built identical
-databases). Each sink is taken midway between its early and late arrival.
+clock-check``, runs top-12, release-04 and release-06, whose trees are
+identical; the ECO of release 1.2 left the clock tree as it was). Each sink is taken midway between its early and late arrival.
 
 ======================== ============== ============ ============== ========
 Clock                    Insertion      Limit        Skew           Limit
@@ -179,10 +181,11 @@ the unscheduled sinks of both levels span 354.8 to 399.2 ps. The
 partition's own tree takes about 200 ps of that from its pin (the
 ``max_clock_tree_path`` arc of its slow view).
 
-At the fast corner the same trees measure 272.8 ps of core-clock
+At the fast corner the same trees measure 272.9 ps of core-clock
 insertion with 36.7 ps of skew, 116.0 ps and 10.4 ps on the receive
-clocks, and 83.9 ps and 2.8 ps on the transmit clocks (``make handoff``,
-``skew_measured_fast.txt``, run release-04). The receive capture registers are then
+clocks, and 83.7 to 83.9 ps and 2.8 ps on the transmit clocks (``make
+handoff``, ``skew_measured_fast.txt``, run release-06; release-04 read
+272.8 ps of core-clock insertion). The receive capture registers are then
 advanced by 27.3 ps, because the buffers that advance them are faster too.
 The schedule is written and judged at the slow corner, and the fast
 corner's offset only sets the hold margin of the receive inputs, which

@@ -161,8 +161,8 @@ ECO of release 1.2
 The chip's NIC now offers on the injection ready of two cycles before (the
 N-2 rule). The plan of the ECO, with the NIC port section of the
 specification, was reviewed in the same way before the patch was written.
-The reviewers worked the cases cycle by cycle on a model of the injection
-side and searched every legal NIC choice with reads and rewinds at any
+The cases were worked cycle by cycle on a model of the injection side,
+and every legal NIC choice was searched with reads and rewinds at any
 time.
 
 .. list-table::

@@ -10,14 +10,51 @@ with its four memories and the configuration decoder. You see the block
 only through the top's ports, which the interface document (PORNIC-RTR
 interface, section Top ports) lists with their widths and clocks.
 
-The layout described here is that of release 1.1, commit
-``5742ac1``, built from a clean checkout in run release-04, which
-gave SIGNOFF PASS at both levels under sign-off's release bars and passed
-every check of the project's own. The partition is laid out exactly as in
-release 1.0, and the top was laid out again in run top-12. Every figure
-below names the run it comes from. Short excerpts of the sign-off reports
-and of the hand-off timing reports are in the documents Sign-off excerpts
-and Hand-off timing excerpts in ``runs/``.
+The layout described here is that of release 1.2, commit ``677697a``,
+built from a clean checkout in run release-06, which gave SIGNOFF PASS at
+both levels under sign-off's release bars and passed every check of the
+project's own. Release 1.2 is release 1.1's layout with one functional ECO
+at the top (next section). The partition is laid out exactly as in release
+1.0. Every figure below names the run it comes from. Short
+excerpts of the sign-off reports and of the hand-off timing reports are in
+the documents Sign-off excerpts and Hand-off timing excerpts in ``runs/``.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes the NIC port for a NIC that registers
+``nic_inj_ready`` once more ahead of its offer logic:
+
+* Your NIC may offer class c on the injection side in cycle N when
+  ``nic_inj_ready[c]`` was 1 in cycle N-2. Release 1.1 required the ready
+  of cycle N-1. The block now sets the ready only while class c's
+  injection buffer holds at most 123 of its 128 phits, one fewer than
+  before, so every phit that you offer on either rule fits. At full rate
+  into a class that is not read, a NIC on the N-2 rule places 128 phits
+  and one on the N-1 rule 127. The ejection side keeps the N-1 rule
+  (PORNIC-RTR interface, section NIC port).
+* Hold ``core_rst_n`` asserted across at least one rising edge of
+  ``core_clk``. The readies still fall as the reset asserts, but a shorter
+  pulse between two edges can let a NIC on the N-2 rule offer in the first
+  cycle after the reset, and the block accepts that phit.
+* Nothing else at the ports changes: names, widths, clocks, budgets,
+  pins, outline, supply pins and scan chains are those of release 1.1.
+
+In the layout, the ECO replaced the next-state logic of the two ready
+registers in the spine's NIC logic: 46 cells added, 6 removed, no cell of
+release 1.1 moved or resized, and 116 nets routed again, with the clock
+tree and power grid untouched (run eco-01). Sign-off's frozen check
+compared the ECO'd top with release 1.1's and found the ports, pins, pin
+order, outline, clock tree and placement kept, apart from the 6 removed
+cells. The partition and its views are unchanged.
+
+Every view of the top in the hand-off is written from the ECO's database:
+the GDS, the netlist and the SPEF hold the new cells and wires, and the
+timing views and LEF are written again from them. The LEF that the
+hand-off's script writes from the ECO's database is identical, byte for
+byte, to the one it writes from release 1.1's (run eco-01). The timing views were not compared arc by arc with
+release 1.1's; they are read back against the flat timing of the ECO'd
+layout as before (section Limits of the views).
 
 Hand-off views
 --------------
@@ -112,7 +149,7 @@ rtr_port     100.224 x 88.560      inside the top, the north row at R0 with     
                                    mirrored (MX) with its link edge south       and wires passing over it
 ============ ===================== ============================================ ======================================
 
-The top's pins are placed as below (run release-04, from the top's LEF). The
+The top's pins are placed as below (run release-06, from the top's LEF). The
 link pins are 0.024 x 0.084 um shapes on M5, and the pins on the west and
 east edges are 0.084 x 0.024 um shapes on M4. Within each group the pins
 follow in name order.
@@ -183,7 +220,7 @@ for each pattern table and 2.4 mW for each NIC memory, and feeds each level
 at its supply pins.
 
 ============ ======= =================== ==============================================
-Level        Limit   Drop (release-04)   Note
+Level        Limit   Drop (release-06)   Note
 ============ ======= =================== ==============================================
 pornic_rtr   1.5%    1.10% (6.9 mV)      worst on ``VSS`` at the clock buffer beside
                                          the first injection memory
@@ -194,7 +231,7 @@ The two levels' drops add, so the block takes at most 1.99% between your
 M7 connection and its cells, and your own grid's drop up to the M7 straps
 comes on top of that. Sign-off's power on the testbench's workload at the
 slow corner is 378.8 mW for the whole block, of which 41.4 mW for each
-partition (run release-04).
+partition (run release-06).
 
 Clocks
 ------
@@ -222,7 +259,7 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The figures below are taken from the flat timing of both levels with the
-layout flow's extraction of both (run release-04, ``build/checks/flat/slow``
+layout flow's extraction of both (run release-06, ``build/checks/flat/slow``
 and ``build/checks/flat/fast``). Each clock sink is taken midway between its
 early and late arrival, which leaves out the derates. The link figures
 cover all eight ports, whose means differ by less than 0.5 ps, and the slow
@@ -244,7 +281,7 @@ Sinks                          Corner   Min (ps)   Mean (ps)  Max (ps)   Limit
 
 The earliest receive sinks are the 89 receive capture registers of each
 partition, which the skew schedule advances by 50 ps (measured -51.8 ps,
-run release-04) to save hold buffers on the receive inputs. The other
+run release-06) to save hold buffers on the receive inputs. The other
 receive registers lie between 172.0 and 178.3 ps at the slow corner. The
 spine's own 4,806 registers have a mean of 382.6 ps at the slow corner and
 259.9 ps at the fast one.
@@ -357,14 +394,14 @@ arrival lies nearest the mean, for the core clock and the scan clock. The
 top's database sees the partitions' registers only through their views,
 so the link budgets there have no reference pin and count from the clock
 pin. The flat timing counts every budget from the registers of both
-levels. Both passed in run release-04, so the link budgets hold whether
+levels. Both passed in run release-06, so the link budgets hold whether
 you count them from the pin or from the registers. The written constraints
 take the reference pins of the slow corner.
 
 The flat timing was run on both extractions of the layouts. The hand-off's
 flat reports read sign-off's extraction, and the project's own check
 (``make flat-timing``) reads the layout flow's, because it is the more
-pessimistic for setup (run release-04).
+pessimistic for setup (run release-06).
 
 ======================================== ============ ============
 Flat timing on the extraction of         Setup, slow  Hold, fast
@@ -377,23 +414,27 @@ On both, the worst setup path lies inside the block. It runs from the
 request register ``u_input.u_request.request[13]`` of ``u_port_zn`` into
 the allocator's ``owner_onehot`` registers. The NIC ports have the flat
 setup slack below at the slow corner (sign-off's extraction, run
-release-04).
+release-06).
 
 ===================== ========= ===========
 Ports                 Direction Setup slack
 ===================== ========= ===========
-``nic_inj_valid``     input     +91.7 ps
-``nic_inj_class``     input     +122.7 ps
-``nic_inj_data``      input     +84.9 ps
-``nic_inj_tail``      input     +90.1 ps
-``nic_inj_ready``     output    +93.5 ps
-``nic_ej_valid``      output    +102.2 ps
-``nic_ej_class``      output    +89.2 ps
-``nic_ej_data``       output    +68.7 ps
-``nic_ej_tail``       output    +82.5 ps
-``nic_ej_error``      output    +90.2 ps
-``nic_ej_ready``      input     +120.8 ps
+``nic_inj_valid``     input     +90.4 ps
+``nic_inj_class``     input     +121.6 ps
+``nic_inj_data``      input     +83.7 ps
+``nic_inj_tail``      input     +88.8 ps
+``nic_inj_ready``     output    +92.2 ps
+``nic_ej_valid``      output    +100.8 ps
+``nic_ej_class``      output    +87.9 ps
+``nic_ej_data``       output    +67.4 ps
+``nic_ej_tail``       output    +81.2 ps
+``nic_ej_error``      output    +88.9 ps
+``nic_ej_ready``      input     +119.4 ps
 ===================== ========= ===========
+
+Each figure is 1.1 to 1.4 ps below the one that these notes gave for
+release 1.1's layout. The cause has not been traced: the ECO touched none
+of these ports' paths, and the core clock's tree is unchanged.
 
 Synthesis and the layout flow of the top time the NIC outputs against
 500 ps, 50 ps tighter than their budget, so that repair sized their wires
@@ -419,7 +460,7 @@ When ``scan_en`` is 1, the chains shift on the rising edge and every clock
 gate is open. Each ``scan_out`` is gated with ``scan_en`` and reads 0 while
 ``scan_en`` is 0.
 
-The lengths below are traced in the final netlists of run release-04.
+The lengths below are traced in the final netlists of run release-06.
 Here p is the port index (``xp`` 0, ``xn`` 1, ``yp`` 2, ``yn`` 3, ``zp`` 4,
 ``zn`` 5, ``wp`` 6, ``wn`` 7), and top chain 4p + k runs through chain k
 of partition p. The ASAP7 scan flip-flop has only an inverted
@@ -454,7 +495,7 @@ asynchronous clear that no scan flip-flop offers. That leaves 82
 flip-flops in each partition and 2 in the spine off the chains. The scan
 shift simulation (``make scan-shift``) flushed every chain of both final
 netlists with every other input at 0, the resets included (run
-release-04).
+release-06).
 
 Protocols and configuration
 ---------------------------
@@ -501,7 +542,7 @@ on sign-off's extraction. First, it times the top's views at the slow
 corner (setup) and the fast corner (hold) with the block's instance
 derated by 5%, and compares them with the flat timing at every port that
 has a budget, in both modes. The views differ from the flat timing by the
-figures below (run release-04).
+figures below (run release-06).
 
 ================= ======= ==================== ====================
 Mode, check       Ports   Inputs               Outputs
@@ -518,7 +559,7 @@ view is read back for its pins only, and is not compared.
 Second, it times the top on the partition's views, as the top's own
 sign-off does, and compares the top's slack at every partition pin with
 the flat slack through that pin. The largest amounts by which the top's
-own slack is the more optimistic are these (run release-04):
+own slack is the more optimistic are these (run release-06):
 
 ================= ======= ========================================
 Mode, check       Pins    Top more optimistic than flat, at most
@@ -539,14 +580,14 @@ more optimistic in functional setup and 43.8 ps in shift setup.
   typical timing only, so sign-off and the views derate them by 10%, and
   every figure through them is an estimate (for example the memory read
   setup slack of +402.7 ps in each partition, flat timing at the slow
-  corner, run release-04). The kit gives the memories no layout either,
+  corner, run release-06). The kit gives the memories no layout either,
   so they are empty cells in both GDS files.
 * ASAP7 has no antenna rules and no device LVS deck. Sign-off's LVS
   compares pins and nets only. Sign-off's DRC found no violation in either
-  level (run release-04). It runs the kit's deck on a sample of windows
+  level (run release-06). It runs the kit's deck on a sample of windows
   (36 of the partition's 99 and 221 of the top's 1,104), and leaves out
   the markers in rules that the kit's own blocks break too (13,982 and
-  87,946).
+  87,950).
 * The raw resets are not compared. Their paths to the reset
   synchronizers are bounded with ``set_max_delay -ignore_clock_latency``,
   which a timing view cannot carry, so you cannot take a reset bound at
@@ -559,7 +600,7 @@ more optimistic in functional setup and 43.8 ps in shift setup.
   layout flow warns that it leaves them out, which can only make a view
   tighter.
 * The hand-off SPEF is sign-off's own extraction, and the level reports
-  agree with sign-off's timing of every capture clock (run release-04).
+  agree with sign-off's timing of every capture clock (run release-06).
   The functional mode is timed in OpenROAD, the timer that sign-off uses,
   from the final DEF, and agrees to 0.0 ps (bound 1 ps). The shift mode is
   timed in the router, whose timer reads 0 to 8.0 ps more pessimistic than

@@ -74,6 +74,16 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `release-04`_  both       make        +38.2,    0.0        +6.1,     0, 41     0     19,005 and         3,156.2 and         55.5 routed
                           release     +38.3                +9.1                        44,086 placed      5,514.5             (partition)
                           PASS
+`eco-01`_      pornic_rtr ECO         +38.3     0.0        +9.1      n/a       0     44,126 placed      5,518.5             n/a
+               (ECO)      sign-off
+                          PASS
+`release-05`_  both       make        +38.2,    0.0        +6.1,     0, 41     0     19,005 and         3,156.2 and         55.5 routed
+                          release     +38.3                +9.1                        44,126 placed      5,518.5             (partition)
+                          stopped at
+                          hand-off
+`release-06`_  both       make        +38.2,    0.0        +6.1,     0, 41     0     19,005 and         3,156.2 and         55.5 routed
+                          release     +38.3                +9.1                        44,126 placed      5,518.5             (partition)
+                          PASS
 ============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
 
 .. _port-01: port-01.rst
@@ -105,3 +115,6 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _release-03: release-03.rst
 .. _top-12: top-12.rst
 .. _release-04: release-04.rst
+.. _eco-01: eco-01.rst
+.. _release-05: release-05.rst
+.. _release-06: release-06.rst

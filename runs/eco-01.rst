@@ -150,6 +150,10 @@ the patched synthesis:
    compare: the changed endpoints are exactly those of changed_endpoints.txt
    compare: every changed endpoint takes its function in pornic_rtr.v
 
+The ECO's final DEF has the sha256
+``6ee16928037a1dc02387fb3f582caa2612f02928e9cf696aa5565a8b4012c3b7``, and
+runs release-05 and release-06 rebuilt it identically from clean clones.
+
 The hand-off's LEF script (``flow/handoff/top_lef.tcl``), run on release
 1.1's ``6_final.odb`` and on the ECO's, wrote two identical files (sha256
 ``57bcab04...8b9346b``), so chip integration's abstract of the top does not
