@@ -300,24 +300,11 @@ $(TOP)/eco.done: $(TOP)/route.done $(TOP)/stamps/eco
 	$(call route_repair,$(TOP),$(TOP_RESULTS),pornic_rtr,M7)
 	touch $@
 
-# The top that is signed off and handed off: release 1.1's routed top with
-# the functional ECO of release 1.2 (TOP_VARIANT = eco, the default), or
-# release 1.1's top as it was released (TOP_VARIANT = base)
-ECO := $(BUILD)/eco
-TOP_VARIANT ?= eco
-ifeq ($(TOP_VARIANT),base)
+# The top that is signed off and handed off
 SHIP_TOP_NAME := pornic_rtr
 SHIP_TOP_DONE := $(TOP)/finish.done
 SHIP_TOP_FINAL := $(TOP)/final
 SHIP_TOP_RESULTS := $(TOP_RESULTS)
-else ifeq ($(TOP_VARIANT),eco)
-SHIP_TOP_NAME := pornic_rtr_eco
-SHIP_TOP_DONE := $(ECO)/top.done
-SHIP_TOP_FINAL := $(ECO)/final
-SHIP_TOP_RESULTS := $(TOP)/results/asap7/pornic_rtr/eco
-else
-$(error TOP_VARIANT is $(TOP_VARIANT), and only base and eco are built)
-endif
 
 # Final database, netlist, parasitics and GDS with the partition's GDS merged
 finish-top: $(TOP)/finish.done
@@ -423,41 +410,34 @@ ci-flow:
 	@echo "ci: flow PASS"
 
 # Continuous integration: sign-off of the sources and the bench at both
-# levels, the partition's flow through global placement, and the early
-# sign-off of each level on what that flow and synthesis leave. The top's
-# checks run on the ECO's patched RTL and testbench, which is the design that
-# ships; release 1.1's top is checked by make signoff-base.
+# levels, the structural check of the reset status crossings, the
+# partition's flow through global placement, and the early sign-off of each
+# level on what that flow and synthesis leave
 SIGNOFF := signoff
 CI_CHECKS := lock,design,bench,mutants,coverage
 .PHONY: ci ci-function ci-early
-ci: ci-function ci-flow ci-early
+ci: ci-function reset-status ci-flow ci-early
 	@echo "ci: all checks passed"
 
-ci-function: $(ECO)/src.done
+ci-function:
 	$(SIGNOFF) run signoff/rtr_port.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-rtr_port
-	$(SIGNOFF) run signoff/pornic_rtr_eco.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-pornic_rtr_eco
+	$(SIGNOFF) run signoff/pornic_rtr.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-pornic_rtr
 
-ci-early: ci-flow $(ECO)/synth/pornic_rtr.v
+ci-early: ci-flow $(TOP)/synth/pornic_rtr.v
 	$(SIGNOFF) run signoff/rtr_port.toml --early $(CI)/rtr_port.def --out $(BUILD)/signoff/ci-rtr_port-early
-	$(SIGNOFF) run signoff/pornic_rtr_eco.toml --early $(ECO)/synth/pornic_rtr.v \
-	    --out $(BUILD)/signoff/ci-pornic_rtr_eco-early
+	$(SIGNOFF) run signoff/pornic_rtr.toml --early $(TOP)/synth/pornic_rtr.v \
+	    --out $(BUILD)/signoff/ci-pornic_rtr-early
 
 # Whole sign-off of the partition and of the top that ships, then the
 # project's own checks on their final databases. Every check runs; the
-# target fails at the end if any failed. With the ECO, the bench checks read
-# its patched copy of the RTL and testbench, and the injection fill is also
-# shown to fail on the frozen RTL.
+# target fails at the end if any failed.
 FINAL_CHECKS := CHECK_PORT_ODB=$(PORT_RESULTS)/6_final.odb CHECK_TOP_ODB=$(SHIP_TOP_RESULTS)/6_final.odb \
     CHECK_PORT_SPEF=$(PORT_RESULTS)/6_final.spef CHECK_TOP_SPEF=$(SHIP_TOP_RESULTS)/6_final.spef \
     CHECK_PORT_LEF=$(PORT)/views/rtr_port.lef \
     SIM_PORT_ODB=$(PORT_RESULTS)/6_final.odb SIM_TOP_ODB=$(SHIP_TOP_RESULTS)/6_final.odb
-SHIP_CHECKS := scan-shift shift-paths four-state four-state-netlist bench-latency flat-timing clock-check \
-    area-check power-report
-ifeq ($(TOP_VARIANT),eco)
-SHIP_CHECKS += eco-bench-frozen eco-sim-bench eco-timing
-SHIP_SETTINGS = $(ECO_BENCH_SETTINGS) BENCH_DIR=$(ECO)/t FOUR_STATE_RTL="$(ECO_BENCH_RTL)"
-endif
-.PHONY: signoff signoff-base
+SHIP_CHECKS := scan-shift shift-paths four-state four-state-netlist bench-latency sim-bench flat-timing \
+    clock-check area-check power-report reset-status bench-1.3
+.PHONY: signoff
 signoff: $(SHIP_TOP_DONE) $(PORT)/views/rtr_port.lef
 	@status=0; \
 	$(SIGNOFF) run signoff/rtr_port.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -469,11 +449,7 @@ signoff: $(SHIP_TOP_DONE) $(PORT)/views/rtr_port.lef
 # the top that ships
 .PHONY: ship-checks
 ship-checks: $(SHIP_TOP_DONE) $(PORT)/views/rtr_port.lef
-	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) $(SHIP_SETTINGS) $(SHIP_CHECKS)
-
-# Release 1.1's top alone, built and signed off as it was released
-signoff-base:
-	$(MAKE) --no-print-directory signoff TOP_VARIANT=base
+	$(MAKE) --no-print-directory -k $(FINAL_CHECKS) $(SHIP_CHECKS)
 
 # Release: sign-off of both levels with the release bars, under which
 # nothing may be open, then the hand-off views and reports
@@ -487,7 +463,6 @@ release:
 include tools/sim_checks.mk
 include tools/sim_bench.mk
 include tests/sim_checks.mk
+include tests/reset/reset_status.mk
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk
-include flow/eco/eco.mk
-include tb/eco_bench.mk

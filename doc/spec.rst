@@ -77,12 +77,21 @@ the ``core_rst_n`` of all partitions from that synchronizer.
 
 Each asynchronous FIFO is reset as a unit. The local reset synchronizer of
 each side has the AND of both domains' raw resets as its clear, so either
-reset stops both sides at once. A side clears its pointers with its
-clock, and it writes, reads or reports entries only when it is released
-and the far side's released status, brought over by a synchronizer, is 1.
-A side whose far clock is stopped therefore stays idle, and no stale
-pointer is ever read. A partition sees a reset event while either of its
-FIFOs is not operational on the core side, and a core reset counts as one.
+reset stops both sides at once. Its output and the far side's released
+status can therefore fall at any time within a cycle, and on each side
+exactly one register of the side's clock takes each of them. The pointers,
+the FIFO status and every register beyond follow those registers, so they
+all change at one clock edge. A side clears its pointers with its clock,
+and it writes, reads or reports entries only when it is released and the
+far side's released status, brought over by a synchronizer, is 1. A side
+reports its release a cycle after it last cleared its pointers, through a
+further synchronizer stage that stays cleared while its clock is stopped.
+A side whose far clock is stopped therefore stays idle. The transmitter
+sends a joined cycle only while both of its FIFOs are still operational at
+the next edge, so an entry that the first edge of a restarted ``tx_clk``
+reads with the status of before the reset never leaves. A partition sees a
+reset event while either of its FIFOs is not operational on the core side,
+and a core reset counts as one.
 
 No port accepts a transfer while the logic behind it is in reset. What a
 reset of one domain does alone:
@@ -95,11 +104,18 @@ Reset               Cleared                                   Dropped           
                     by 256 writes and no prediction is used                                               the NIC readies rise when the buffers are
                     until done), the allocator, the NIC                                                   empty, and you must write the
                     buffers and the configuration registers                                               configuration registers again
-``<p>_rx_rst_n``    the receive FIFO of port p                phits and credit messages in that FIFO,     port p holds its transmitter and asks for
-                                                              and the incomplete packet of each VC when   an exchange (WANT), so both directions of
-                                                              the neighbour's request arrives             link p are exchanged
-``<p>_tx_rst_n``    the transmit FIFO and credit FIFO of      phits and credit messages in those FIFOs,   the same as a receive reset
-                    port p                                    and the rest of a packet cut at port p
+``<p>_rx_rst_n``    the receive FIFO of port p                phits and credit messages in that FIFO (8   port p holds its transmitter and asks for
+                                                              entries), the incomplete packet of each VC  an exchange (WANT), so both directions of
+                                                              when the neighbour's request arrives, and   link p are exchanged
+                                                              at output p the rest of the packet that the
+                                                              hold cuts. Packets permitted before the
+                                                              hold leave whole ahead of the request
+``<p>_tx_rst_n``    the transmit FIFO and credit FIFO of      at output p the phits and credit messages   the same as a receive reset
+                    port p                                    in those FIFOs (16 and 8 entries), the rest
+                                                              of the packet that the hold cuts, and every
+                                                              phit still on its way from the crossbar
+                                                              (the permits of about the last six core
+                                                              cycles, up to three whole 2-phit packets)
 =================== ========================================= =========================================== ==========================================
 
 Complete packets in the input buffers survive a link reset and are
@@ -124,7 +140,9 @@ Phit    Bits       Field
 ======= ========== ========================================================================
 H0      [63:60]    type: 0 data, 1 configuration, other values are data
 H0      [59:56]    length minus one (1 to 15). A length of 0 is malformed
-H0      [55]       traffic class: 0 request, 1 response
+H0      [55]       traffic class: 0 request, 1 response. It must equal the class of the VC
+                   that the packet travels on (bit 0 of the VC, or ``nic_inj_class`` at the
+                   NIC), because the allocator takes the class from this bit
 H0      [54:47]    direction bits D[7:0]. D[i] is set when the minimal route leaves through
                    ports that send in direction i
 H1      [15:0]     destination: x [3:0], y [7:4], z [11:8], w [15:12]
@@ -143,7 +161,7 @@ Code       Name           Meaning
 ========== ============== ============================================================================
 1          KILL           ``tail`` = 1. The receiver discards the incomplete packet of ``vc``
 2          RESYNC_REQ     ``vc`` = 0, ``tail`` = 0, exchange tag in bit [59]. Starts a credit answer
-other      none           ignored
+other      none           reserved, sent with ``tail`` = 0 and ignored
 ========== ============== ============================================================================
 
 The credit sideband carries one message per cycle:
@@ -217,11 +235,13 @@ turns back to a lower dimension, so a prediction to one is impossible.
 Predictions are never made at the NIC input.
 
 Following the paper's section Detection of Mis-Predicted Packets, each
-router checks that a packet stays in its minimal quadrant. At input p the
-packet is a stray if D[p^1] is clear while it still has to travel in
+router checks that a packet stays in its minimal quadrant. At link input
+p the packet is a stray if D[p^1] is clear while it still has to travel in
 ``dim(p)``, if a dimension below ``dim(p)`` still differs from ``COORD``,
-or if its route is port p itself (a U-turn). Strays and malformed packets
-are dropped, and killed if connected. No register counts them.
+or if its route is port p itself (a U-turn). The NIC input applies none
+of these rules, so a packet to the router's own ``COORD`` is ejected there.
+Strays and malformed packets are dropped, and killed if connected. No
+register counts them.
 
 The first of these rules drops no packet that the others keep. A packet
 that meets it with no lower dimension left is routed in ``dim(p)``, where
@@ -241,7 +261,10 @@ class of VC v is ``v[0]`` (0 request, 1 response). VCs 2 and 3 form the
 post-dateline set and the others the pre-dateline set, so the extra VCs 4
 and 5 join the pre-dateline set. The allocator picks the output VC as the
 lowest free VC of the packet's class and of the set ``(dim(o) == dim(p)
-and p != 8 ? set(input VC) : 0) | DATELINE[o]``. A packet therefore
+and p != 8 ? set(input VC) : 0) | DATELINE[o]``. A VC is free here unless
+the output's current owner holds it, and credits are not looked at. The
+first VC of the class and set (``2 * set + class``) is therefore taken
+unless the owner holds it, and VC 4 or 5 only then. A packet therefore
 changes to the post-dateline set when it crosses a wrap link, and starts
 again in the pre-dateline set in each new dimension. Classes and sets keep
 dimension-order routing on the torus free of routing and protocol
@@ -250,8 +273,9 @@ deadlock. The NIC output uses the class as its VC.
 Prediction
 ----------
 
-Each partition predicts from a history ``h[15:0]`` of its last four routes,
-four bits each and the newest in ``h[3:0]``, cleared by reset. The pattern
+Each partition predicts from a history ``h[15:0]`` of the routes of its
+last four clean, non-stray packets, four bits each and the newest in
+``h[3:0]``. Only a core reset clears it. The pattern
 table (256 x 32, one port) is indexed by ``h[7:0] ^ h[15:8]`` and tagged
 with ``h[15:8]``:
 
@@ -271,8 +295,12 @@ valid entry with the same tag but another port loses one confidence, or
 takes the new port with confidence 1 when its confidence was 0. A miss
 writes ``{route, 1, tag, valid}``. In cycle B the new index is read, and
 the result is registered in cycle B+1 as the prediction for the next
-packet. The update and the lookup therefore do not meet on the single
-port.
+packet. An update in cycle B+1 trains from that read, so updates can
+start in every second cycle. Routes computed closer together wait in
+order in a queue of ``NUM_VCS`` entries (at most ``(NUM_VCS + 1) / 2`` are
+ever waiting, because each route of a VC needs a head and a second phit),
+and each enters the history when its update starts. The update and the
+lookup therefore do not meet on the single port.
 
 A packet is requested speculatively only if it is the oldest packet of its
 VC, ``PREDICT_EN`` is set for the port, the prediction is ready, valid and
@@ -283,9 +311,9 @@ is not requested while its current packet is an unconfirmed speculation.
 The oldest packet means that every earlier phit of the VC has been read
 and that the VC holds no dropped packet's region or kill. A speculation
 also does not start in the cycle in which a route update is sent to the
-table, in the cycle after a speculative packet failed its route check, or
-while the allocator may still grant a speculative request that it saw in
-the previous cycle.
+table or while routes wait for it, in the cycle after a speculative packet
+failed its route check, or while the allocator may still grant a
+speculative request that it saw in the previous cycle.
 
 Pipeline
 --------
@@ -403,8 +431,11 @@ Cause               Partition                               Allocator
 mispredict          rd := start, the packet is requested    ends the connection in the next cycle, and sends one KILL phit
                     again non-speculatively                 on the output VC if any permit was used
 withdrawn grant     nothing more                            ends the connection
-upstream KILL,      discards the youngest packet of the VC  as for a mispredict
-bad H1, stray       (no replay)
+upstream KILL       discards the incomplete packet of the   as for a mispredict
+                    VC, and nothing when the VC has none
+                    (no replay)
+bad H1, stray       discards the youngest packet of the VC  as for a mispredict
+                    (no replay)
 RESYNC_REQ          discards the open packet of every VC    as for a mispredict, once for each connected packet
                     (no replay)
 =================== ======================================= ===============================================================
@@ -489,9 +520,12 @@ State      Behaviour
 ========== ===================================================================================================
 RUN        normal. RETURNs are counted. A WANT, a bit error, a reset event or an answer header starts HOLD
 HOLD       ``sa_hold`` is 1. The allocator turns connections that have used permits into discards, so the rest of
-           a cut packet is read and dropped at the slice. Phits that still arrive from the crossbar are dropped
-           here and in SEND, so no data phit reaches the link ahead of the request. When ``sa_drained`` is 1 and
-           the ``xb_in`` pipeline is empty, SEND follows
+           a cut packet is read and dropped at the slice. Phits that still arrive from the crossbar are written
+           into the transmit FIFO, so packets permitted before the hold leave whole and only the cut packet ends
+           at the request. After the transmit FIFO was cleared by a transmit or core reset, they are dropped
+           here and in SEND until the request is written, so that no data phit whose head was cleared reaches
+           the link ahead of the request. When ``sa_drained`` is 1 and the ``xb_in`` pipeline is empty, SEND
+           follows
 SEND       RESYNC_REQ with the current tag (bit [59]) is written into the transmit FIFO behind the last data
            phit, then WAIT
 WAIT       RETURNs are ignored. A header with the current tag followed by one ANSWER per VC, VC 0 first and with
@@ -500,6 +534,15 @@ WAIT       RETURNs are ignored. A header with the current tag followed by one AN
            starts HOLD again, and the request is sent again after the drain. Without a complete batch within
            512 core cycles the request is sent again at once
 ========== ===================================================================================================
+
+The answer batch must be complete within 512 core cycles (455 ns) after
+the request is written into the transmit FIFO, which covers the transmit
+FIFO, both link directions and the neighbour's receive and credit FIFOs.
+A round trip takes about 75 core cycles. A longer one sends the request
+again, the late batch completes the exchange, and the answer to the
+repeat then arrives in RUN and starts a new exchange, which cuts another
+packet. A link whose answers are always late therefore cuts a packet at
+every late answer.
 
 The tag is one bit. It flips when an exchange starts from RUN and stays
 the same when a request is repeated. After a core reset the tag is 0 and
@@ -517,7 +560,8 @@ The receiver enters WANT on each reset event of its partition. In WANT it
 sends a WANT message every 64 core cycles and drops all data phits. A
 RESYNC_REQ, in any state, makes it discard the incomplete packet of each
 VC (with a kill if connected), push the header and one ANSWER per VC back
-to back, and leave WANT. Each ANSWER reports the VC's free entries minus
+to back, and leave WANT. A RESYNC_REQ that arrives while a batch is still
+being pushed cuts that batch and starts it again from its header. Each ANSWER reports the VC's free entries minus
 its pending returns, and the pending returns are sent afterwards as
 ordinary RETURNs.
 
@@ -550,7 +594,8 @@ most 124, which served only the N-1 rule, and the ECO of release 1.2
 Injection has one 128-phit buffer per class. A packet is requested when its
 tail is in (store and forward), is routed from its H1 with ``COORD`` and is
 never speculative. A packet whose tail does not come on the phit that its
-H0 length gives, or that runs past 16 phits, is dropped at its tail.
+H0 length gives, or that runs past 16 phits, is dropped at its tail. Phits
+past the 16th are not written and do not count toward the ready.
 
 Ejection has one 128-phit buffer per class. A packet becomes visible to the
 NIC only when its tail is written, and a KILL rewinds the write pointer to

@@ -29,12 +29,12 @@ reason = "each FIFO side takes both domains' resets, the far one through a reset
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_output.u_credit_fifo.u_rd_rst_sync.*", "u_output.u_credit_fifo.u_wr_status_sync.*", "u_output.u_tx_fifo.u_rd_rst_sync.*", "u_output.u_tx_fifo.u_wr_status_sync.*", "u_rx_fifo.u_rd_status_sync.*", "u_rx_fifo.u_wr_rst_sync.*"]
-reason = "the core reset, synchronous to the core clock, enters the link sides of the FIFOs only at the reset pins of their reset and status synchronizers, which release it on their own clock"
+reason = "the core reset enters the link sides of the FIFOs only at the asynchronous clears of their reset and status synchronizers. They release it on their own clock. When it asserts, their outputs fall at any time in a link cycle, and on each side a single register of that side's clock takes each of them (the side's run and settled registers), so every other register of the link side, the FIFO status among them, changes at a clock edge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_output.u_credit_fifo.g_entry[*].entry", "u_output.u_tx_fifo.g_entry[*].entry", "u_rx_fifo.g_entry[*].entry"]
-reason = "FIFO words are written a cycle before the write pointer moves and read only below the synchronized write pointer"
+reason = "a FIFO word is written on the same edge as the write pointer moves, and the read side sees that pointer only through its two-stage synchronizer, so the word has been stable for at least one read cycle when it is selected. The word's path is bounded at 700 ps by the crossing constraint of the core and link clocks"
 
 # Registers that the skew schedule clocks apart at the partition's pins
 [[timing.offset]]

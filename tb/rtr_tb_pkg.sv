@@ -13,6 +13,10 @@ package rtr_tb_pkg;
   localparam int VC_SLOTS = 64;
   localparam int MAX_LENGTH = 16;
 
+  // NIC injection buffer of each class, and the count up to which its ready is set
+  localparam int INJECT_SLOTS = 128;
+  localparam int INJECT_READY_LIMIT = 123;
+
   // Clock numbering
   localparam int CORE_CLOCK = 0;
   localparam int RX_CLOCK = 1;
@@ -1379,6 +1383,8 @@ package rtr_tb_pkg;
     longint inject_phits[2];
     longint core_edges;
     logic [1:0] inj_ready_seen;
+    logic [1:0] inj_ready_earlier;
+    int offer_lag;
     int error_phits;
     bit watch_first_transfer;
 
@@ -1393,6 +1399,7 @@ package rtr_tb_pkg;
       rng = new(10);
       ready_percent[0] = 100;
       ready_percent[1] = 100;
+      offer_lag = 2;
       current[0] = null;
       current[1] = null;
       queue[0] = new();
@@ -1436,8 +1443,13 @@ package rtr_tb_pkg;
       rtr_tb_packet p;
       int c;
       int roll;
+      logic [1:0] offer_ready;
       core_edges++;
       inj_ready_seen = inj_ready;
+
+      // Offer on the ready of the last cycle (lag 1) or of the one before it (lag 2)
+      offer_ready = offer_lag == 2 ? inj_ready_earlier : inj_ready;
+      inj_ready_earlier = inj_ready;
 
       // Quiet from the cycle after the reset is asserted to the first cycle after it ends
       if (core_reset) begin
@@ -1486,7 +1498,7 @@ package rtr_tb_pkg;
         ready_now[k] = !stall[k] && roll < ready_percent[k];
       end
 
-      // Injection: offer a class whose ready was high, alternating phit by phit
+      // Injection: offer a class that the offer rule allows, alternating phit by phit
       inj_valid = 1'b0;
       inj_class = 1'b0;
       inj_data = '0;
@@ -1494,7 +1506,7 @@ package rtr_tb_pkg;
       if (in_reset || core_reset) return;
       for (int k = 1; k <= 2; k++) begin
         c = (last_class + k) % 2;
-        if (inj_ready[c]) begin
+        if (offer_ready[c]) begin
           if (current[c] == null && queue[c].size() > 0 && queue[c].front().t_queued < $realtime) begin
             current[c] = queue[c].pop_front();
           end

@@ -36,6 +36,8 @@ module rtr_async_fifo #(
 
   logic wr_side_rst_n;
   logic rd_side_rst_n;
+  logic wr_cleared;
+  logic rd_cleared;
   logic rd_released;
   logic wr_released;
 
@@ -46,10 +48,17 @@ module rtr_async_fifo #(
       .rst_n (wr_side_rst_n)
   );
 
+  rtr_rst_sync u_wr_clear_sync (
+      .clk   (wr_clk),
+      .arst_n(both_rst_n),
+      .d     (wr_side_rst_n),
+      .rst_n (wr_cleared)
+  );
+
   rtr_rst_sync u_rd_status_sync (
       .clk   (wr_clk),
       .arst_n(both_rst_n),
-      .d     (rd_side_rst_n),
+      .d     (rd_cleared),
       .rst_n (rd_released)
   );
 
@@ -60,37 +69,47 @@ module rtr_async_fifo #(
       .rst_n (rd_side_rst_n)
   );
 
+  rtr_rst_sync u_rd_clear_sync (
+      .clk   (rd_clk),
+      .arst_n(both_rst_n),
+      .d     (rd_side_rst_n),
+      .rst_n (rd_cleared)
+  );
+
   rtr_rst_sync u_wr_status_sync (
       .clk   (rd_clk),
       .arst_n(both_rst_n),
-      .d     (wr_side_rst_n),
+      .d     (wr_cleared),
       .rst_n (wr_released)
   );
 
-  // Wait one more cycle after the far release. The far pointer was cleared a
-  // far cycle before its release, but its synchronizer can resolve one cycle
-  // later than the status one.
+  // Register each side's reset and the far release on the side's own clock
+  // The synchronizer outputs fall at any time within a cycle when the other
+  // domain's reset asserts. Only these registers and the clear synchronizers
+  // take them, so the pointers, the status and every register beyond change
+  // at a clock edge. A side reports release to the far side only from its
+  // clear synchronizer, which rises a cycle after its pointers were last
+  // cleared and stays cleared while its clock is stopped.
+  logic wr_run;
+  logic rd_run;
   logic wr_settled;
   logic rd_settled;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
-      wr_settled <= 1'b0;
-    end else begin
-      wr_settled <= rd_released;
-    end
+    wr_run <= wr_side_rst_n;
+    wr_settled <= rd_released;
   end
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_side_rst_n) begin
-      rd_settled <= 1'b0;
-    end else begin
-      rd_settled <= wr_released;
-    end
+    rd_run <= rd_side_rst_n;
+    rd_settled <= wr_released;
   end
 
-  assign wr_ready = rd_released & wr_settled;
-  assign rd_ready = wr_released & rd_settled;
+  // A side is ready one cycle after the far release. The far pointer was
+  // cleared before its release, but its synchronizer can resolve one cycle
+  // later than the status one.
+  assign wr_ready = wr_run & wr_settled;
+  assign rd_ready = rd_run & rd_settled;
 
   // Synchronize the pointers
   logic [AW:0] wr_bin;
@@ -157,7 +176,7 @@ module rtr_async_fifo #(
   assign wr_bin_next = wr_bin + (AW + 1)'(write_fire);
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_side_rst_n) begin
+    if (!wr_run) begin
       wr_bin <= '0;
       wr_gray <= '0;
     end else begin
@@ -196,7 +215,7 @@ module rtr_async_fifo #(
   assign rd_bin_next = rd_bin + (AW + 1)'(read_fire);
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_side_rst_n) begin
+    if (!rd_run) begin
       rd_bin <= '0;
       rd_gray <= '0;
     end else begin

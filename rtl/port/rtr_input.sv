@@ -150,6 +150,13 @@ module rtr_input
   logic                             veto_allowed;
   logic                             update_valid;
   logic [3:0]                       update_port;
+  logic                             route_new;
+  logic                             update_take;
+  logic [3:0]                       update_next;
+  localparam int UPDATE_DEPTH = NUM_VCS;
+  localparam int UPDATE_CW = $clog2(UPDATE_DEPTH + 1);
+  logic [3:0]                       waiting_port [UPDATE_DEPTH];
+  logic [UPDATE_CW-1:0]             waiting_count;
   logic [3:0]                       route_port;
   logic                             malformed;
   logic                             stray;
@@ -447,11 +454,11 @@ module rtr_input
 
   assign vc_idle = empty[ph_vc] && (packet_count[ph_vc] == '0) && !dead_valid[ph_vc] && !pending_kill[ph_vc];
 
-  // A prediction is stale in the cycle its update is sent, so it is not used
-  // then. A speculation also waits while a failed one ends and while the
+  // A prediction is stale in the cycle its update is sent and while routes
+  // wait for the predictor, so it is not used then. A speculation also waits while a failed one ends and while the
   // allocator may still grant the previous one, which it saw last cycle.
   assign spec_begin = data_phit && (frame_state[ph_vc] == FRAME_IDLE) && !ph_err && (h0_len != 4'd0)
-                      && cfg_predict_en && pred_ready && pred_hit && !update_valid && veto_allowed
+                      && cfg_predict_en && pred_ready && pred_hit && !update_valid && (waiting_count == '0) && veto_allowed
                       && (spec_state == SPEC_IDLE) && !(seen_valid && seen_spec) && !spec_failed && vc_idle;
 
   // Track the speculative packet
@@ -665,13 +672,48 @@ module rtr_input
   end
 
   // Train the predictor on every clean route
+  // The predictor takes an update at most every second cycle, because each
+  // one reads the entry of the new history in the next cycle. Routes computed
+  // closer together wait here in order. A VC needs a head and a second phit
+  // for each route, so at most (NUM_VCS + 1) / 2 routes can be waiting.
+  assign route_new   = |second_good;
+  assign update_take = !update_valid && ((waiting_count != '0) || route_new);
+  assign update_next = (waiting_count != '0) ? waiting_port[0] : route_port;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
       update_port <= '0;
     end else begin
-      update_valid <= |second_good;
-      update_port <= route_port;
+      update_valid <= update_take;
+      if (update_take) begin
+        update_port <= update_next;
+      end
+    end
+  end
+
+  // Queue the routes that cannot go at once
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting_count <= '0;
+    end else if (update_take && (waiting_count != '0)) begin
+      waiting_count <= waiting_count - UPDATE_CW'(!route_new);
+    end else if (!update_take && route_new && (waiting_count != UPDATE_CW'(UPDATE_DEPTH))) begin
+      waiting_count <= waiting_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < UPDATE_DEPTH; i++) begin
+      if (update_take && (waiting_count != '0)) begin
+        if (route_new && (UPDATE_CW'(i) == waiting_count - 1'b1)) begin
+          waiting_port[i] <= route_port;
+        end else if (i < UPDATE_DEPTH - 1) begin
+          waiting_port[i] <= waiting_port[i+1];
+        end
+      end else if (!update_take && route_new && (UPDATE_CW'(i) == waiting_count)) begin
+        waiting_port[i] <= route_port;
+      end
     end
   end
 

@@ -108,18 +108,31 @@ module rtr_output
   logic [TX_AW:0] tx_wr_drained;
   logic [TX_WIDTH-1:0] tx_rd_data;
   logic tx_rd_empty;
+  logic tx_rd_ready;
   logic tx_rd_en;
   logic send_request;
   logic exchange_tag;
   logic [PHIT_W-1:0] request_phit;
 
-  // Drop crossbar phits until the request is written
-  // They belong to packets that the hold cuts, and a data phit ahead of the
-  // request would reach a receiver that lost the packet's head. The top
-  // reloads its slot count when the hold falls.
+  // Drop crossbar phits after the transmit FIFO was cleared, until the
+  // request is written
+  // A clear can take the head of a packet whose other phits are still on
+  // their way, and such a phit must not reach the receiver ahead of the
+  // request. Any other hold writes them, so packets permitted before the hold
+  // leave whole and only the cut one ends at the request. The top reloads its
+  // slot count when the hold falls.
+  logic flush;
   logic xb_write;
 
-  assign xb_write = xb_valid && ((state == STATE_RUN) || (state == STATE_WAIT));
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tx_wr_ready) begin
+      flush <= 1'b1;
+    end else if (send_request) begin
+      flush <= 1'b0;
+    end
+  end
+
+  assign xb_write = xb_valid && ((state == STATE_RUN) || (state == STATE_WAIT) || !flush);
 
   // Build the entry as {ctrl, vc, tail, err, phit}
   assign send_request = (state == STATE_SEND) && !xb_write && !tx_wr_full;
@@ -161,7 +174,7 @@ module rtr_output
       .rd_en     (tx_rd_en),
       .rd_data   (tx_rd_data),
       .rd_empty  (tx_rd_empty),
-      .rd_ready  ()
+      .rd_ready  (tx_rd_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -403,6 +416,7 @@ module rtr_output
   logic credit_wr_ready;
   logic [CREDIT_WIDTH-1:0] credit_rd_data;
   logic credit_rd_empty;
+  logic credit_rd_ready;
   logic credit_rd_en;
 
   assign cq_ready = !credit_wr_full;
@@ -427,7 +441,7 @@ module rtr_output
       .rd_en     (credit_rd_en),
       .rd_data   (credit_rd_data),
       .rd_empty  (credit_rd_empty),
-      .rd_ready  ()
+      .rd_ready  (credit_rd_ready)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -524,15 +538,23 @@ module rtr_output
   end
 
   // Register the link outputs
+  // A joined cycle goes out whole, and only while both FIFOs are still
+  // operational at the next edge. After a reset during which tx_clk was
+  // stopped, the first edge can read an entry with the registered status of
+  // before, and this keeps it off the link.
+  logic fifos_ready;
+
+  assign fifos_ready = tx_rd_ready && credit_rd_ready;
+
   always_ff @(posedge tx_clk) begin
     if (!tx_sync_rst_n) begin
       tx_valid <= 1'b0;
       tx_credit_valid <= 1'b0;
       tx_credit_init <= 1'b0;
     end else begin
-      tx_valid <= join_valid;
-      tx_credit_valid <= join_credit_valid;
-      tx_credit_init <= join_credit_init;
+      tx_valid <= join_valid && fifos_ready;
+      tx_credit_valid <= join_credit_valid && fifos_ready;
+      tx_credit_init <= join_credit_init && fifos_ready;
     end
   end
 
