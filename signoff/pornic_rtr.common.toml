@@ -23,7 +23,8 @@ reason = "each raw link reset goes straight to its partition, whose own crossing
 [[crossing]]
 scheme = "other"
 from = ["u_core_rst_sync.u_second"]
-reason = "the synchronized core reset enters every partition on the core clock; the partition's own crossing check shows that it reaches the link sides only through their reset and status synchronizers"
+to = ["u_port_xp.core_rst_n", "u_port_xn.core_rst_n", "u_port_yp.core_rst_n", "u_port_yn.core_rst_n", "u_port_zp.core_rst_n", "u_port_zn.core_rst_n", "u_port_wp.core_rst_n", "u_port_wn.core_rst_n"]
+reason = "the synchronized core reset enters each partition at its core_rst_n pin, released on the core clock. The partition's own crossing check shows that inside it the reset reaches the link sides only at the asynchronous clears of their reset, clear and status synchronizers, whose outputs only the side's run and settled registers take, so when the reset asserts every link-side register beyond them changes at a clock edge and nothing captured at that edge leaves"
 
 [[mode]]
 name = "func"

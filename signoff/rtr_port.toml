@@ -22,14 +22,14 @@ reason = "Gray-coded FIFO pointers, taken by two-stage synchronizers in the far 
 
 [[crossing]]
 scheme = "reset"
-from = ["rx_rst_n", "tx_rst_n", "u_output.u_credit_fifo.u_rd_rst_sync.u_second", "u_output.u_credit_fifo.u_wr_rst_sync.u_second", "u_output.u_tx_fifo.u_rd_rst_sync.u_second", "u_output.u_tx_fifo.u_wr_rst_sync.u_second", "u_rx_fifo.u_rd_rst_sync.u_second", "u_rx_fifo.u_wr_rst_sync.u_second"]
-reason = "each FIFO side takes both domains' resets, the far one through a reset synchronizer, and reports its own reset state to the other side through one"
+from = ["rx_rst_n", "tx_rst_n", "u_output.u_credit_fifo.u_rd_clear_sync.u_second", "u_output.u_credit_fifo.u_wr_clear_sync.u_second", "u_output.u_tx_fifo.u_rd_clear_sync.u_second", "u_output.u_tx_fifo.u_wr_clear_sync.u_second", "u_rx_fifo.u_rd_clear_sync.u_second", "u_rx_fifo.u_wr_clear_sync.u_second"]
+reason = "each FIFO side takes both domains' resets, the far one through a reset synchronizer, and reports that its own pointers are cleared from its clear synchronizer to the other side through a status synchronizer, which the same resets clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_output.u_credit_fifo.u_rd_rst_sync.*", "u_output.u_credit_fifo.u_wr_status_sync.*", "u_output.u_tx_fifo.u_rd_rst_sync.*", "u_output.u_tx_fifo.u_wr_status_sync.*", "u_rx_fifo.u_rd_status_sync.*", "u_rx_fifo.u_wr_rst_sync.*"]
-reason = "the core reset enters the link sides of the FIFOs only at the asynchronous clears of their reset and status synchronizers. They release it on their own clock. When it asserts, their outputs fall at any time in a link cycle, and on each side a single register of that side's clock takes each of them (the side's run and settled registers), so every other register of the link side, the FIFO status among them, changes at a clock edge"
+to = ["u_output.u_credit_fifo.u_rd_rst_sync.*", "u_output.u_credit_fifo.u_rd_clear_sync.*", "u_output.u_credit_fifo.u_wr_status_sync.*", "u_output.u_tx_fifo.u_rd_rst_sync.*", "u_output.u_tx_fifo.u_rd_clear_sync.*", "u_output.u_tx_fifo.u_wr_status_sync.*", "u_rx_fifo.u_rd_status_sync.*", "u_rx_fifo.u_wr_rst_sync.*", "u_rx_fifo.u_wr_clear_sync.*"]
+reason = "the core reset enters the link sides of the FIFOs only at the asynchronous clears of their reset, clear and status synchronizers, which release it on their own clock. When it asserts, their outputs fall at any time in a link cycle, and on each side only the side's run and settled registers and its clear synchronizer take them, so the FIFO status, the read word and every register beyond change at a clock edge and nothing captured at that edge leaves with cleared bits"
 
 [[crossing]]
 scheme = "qualified"
