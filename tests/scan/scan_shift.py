@@ -23,6 +23,7 @@ class Chain:
         self.parity = 0
         self.broken = None
         self.through = []
+        self.gate = None
 
 
 # Drivers and pin directions of every module
@@ -71,12 +72,15 @@ class Design:
     # Trace one chain from its scan_out back to its scan_in. Every net has one
     # driver, so the walk never branches.
     def from_port(self, name, net, port):
-        # Follow buffers and assignments back from a net to an input port
+        # Follow buffers, inverters and assignments back from a net to an input port
+        # Repair can drive the net through inverter pairs, so the port counts only
+        # through an even number of inverters.
         module = self.modules[name]
         table = self.driver_table(name)
+        inverted = False
         for _ in range(64):
             if net == port:
-                return True
+                return not inverted
             driver = table.get(net)
             if driver is None or driver[0] == "port":
                 return False
@@ -84,7 +88,11 @@ class Design:
                 net = driver[1]
                 continue
             master, pins = module.instances[driver[1]]
-            if not (re.match(r"(BUF|HB)", master) and driver[2] == "Y"):
+            if driver[2] != "Y":
+                return False
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not re.match(r"(BUF|HB)", master):
                 return False
             net = pins["A"][0]
         return False
@@ -148,6 +156,7 @@ class Design:
             elif master.startswith("AND2") and pin == "Y" and self.from_port(name, pins["B"][0], "scan_en"):
                 # The gate that holds a scan output low in functional mode
                 result.buffers += 1
+                result.gate = instance
                 net = pins["A"][0]
             else:
                 result.broken = "driven by %s pin %s of %s" % (master, pin, instance)
@@ -384,6 +393,24 @@ def damage(args, target, mode):
         text = replace_connection(text, master, instance, "scan_in", position, "1'b0")
         bit = netlist.bit_names("scan_in", design.modules[master].width.get("scan_in"))[position]
         description = "%s of %s on 1'b0" % (bit, instance)
+    elif mode == "gate":
+        # Drive the first output gate from the inverted scan enable
+        gates = [chain.gate for chain in chains if chain.gate]
+        if not gates:
+            return None
+        master, pins = module.instances[gates[0]]
+        enable = pins["B"][0]
+        if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", enable):
+            raise netlist.NetlistError("enable net %s of %s is not a plain name" % (enable, gates[0]))
+        text = replace_connection(text, master, gates[0], "B", 0, "scan_gate_inverted")
+        header = re.search(r"\bmodule\s+%s\b" % re.escape(args.top), text)
+        if not header:
+            raise netlist.NetlistError("module %s not found in the text" % args.top)
+        end = text.index("endmodule", header.end())
+        text = (text[:end] + " wire scan_gate_inverted;\n"
+                " INVx1_ASAP7_75t_R scan_gate_inverter (.A(%s),\n    .Y(scan_gate_inverted));\n" % enable
+                + text[end:])
+        description = "B of %s on the inverse of %s" % (gates[0], enable)
     else:
         own = [[flop for flop in chain.flops if "/" not in flop] for chain in chains]
         own = [flops for flops in own if flops]
@@ -404,7 +431,7 @@ def self_test(args):
     print("scan: self-test on damaged copies of %s" % args.netlist[0])
     good = True
     folder = os.path.join(os.path.abspath(args.work), args.label or args.top)
-    for mode in ("link", "enable", "partition"):
+    for mode in ("link", "enable", "partition", "gate"):
         copy = os.path.join(folder, "damaged_%s.v" % mode)
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         try:
@@ -414,7 +441,8 @@ def self_test(args):
             good = False
             continue
         if description is None:
-            print("scan: self-test %s skipped, no chain of %s passes a submodule" % (mode, args.top))
+            print("scan: self-test %s skipped, no chain of %s %s" % (mode, args.top, {
+                "partition": "passes a submodule", "gate": "ends at an output gate"}[mode]))
             continue
         print("scan: self-test %s: %s" % (mode, description))
         trial = argparse.Namespace(**vars(args))
