@@ -336,28 +336,39 @@ Resets
 ------
 
 Each clock domain has its own asynchronous, active-low reset. You can
-assert any of them at any time and hold it for any length. The block
+assert any of them at any time and hold it for any length, except that
+``core_rst_n`` must stay asserted across at least one rising edge of
+``core_clk``. The block
 releases each reset through a two-stage reset synchronizer in its own
 domain, so the domain leaves reset on the second rising edge of its own
 clock after you release the pin. No sequence among the resets is needed,
 and no port accepts a transfer while the logic behind it is in reset.
 
-=================== ============================== ======================================= ========================================
-Reset               Released by                    What you see                            Recovery
-=================== ============================== ======================================= ========================================
-``core_rst_n``      one synchronizer on            Every packet inside the block is lost,  Every link runs a credit exchange and
-                    ``core_clk`` in the spine,     and the configuration registers return  carries data again after about 1,200
-                    which drives every partition   to their reset values. The NIC readies  core cycles. The NIC readies rise when
-                                                   and ``nic_ej_valid`` fall as the reset  the buffers are empty. You must write
-                                                   asserts, without a clock edge.          the configuration registers again.
-``<p>_rx_rst_n``    synchronizers on               Phits and credits in port p's receive   Both directions of link p run a credit
-                    ``<p>_rx_clk`` and, for the    FIFO are lost, and each VC's            exchange. Complete packets in the input
-                    FIFO's far side,               incomplete packet is dropped when the   buffers are forwarded, and other ports
-                    ``core_clk``                   neighbour's request arrives.            are not affected.
-``<p>_tx_rst_n``    synchronizers on               Phits and credits in port p's transmit  As for a receive reset.
-                    ``<p>_tx_clk`` and, for the    and credit FIFOs are lost, and the
-                    FIFOs' far side, ``core_clk``  packet leaving port p is cut.
-=================== ============================== ======================================= ========================================
+=================== ============================== ========================================= ========================================
+Reset               Released by                    What you see                              Recovery
+=================== ============================== ========================================= ========================================
+``core_rst_n``      one synchronizer on            Every packet inside the block is lost,    Every link runs a credit exchange and
+                    ``core_clk`` in the spine,     and the configuration registers return    carries data again after about 1,200
+                    which drives every partition   to their reset values. The NIC readies    core cycles. The NIC readies rise when
+                                                   and ``nic_ej_valid`` fall as the reset    the buffers are empty. You must write
+                                                   asserts, without a clock edge.            the configuration registers again.
+``<p>_rx_rst_n``    synchronizers on               Phits and credits in port p's receive     Both directions of link p run a credit
+                    ``<p>_rx_clk`` and, for the    FIFO (8 entries) are lost, and each VC's  exchange. Complete packets in the input
+                    FIFO's far side,               incomplete packet is dropped when the     buffers are forwarded, and other ports
+                    ``core_clk``                   neighbour's request arrives. The          are not affected.
+                                                   exchange holds port p's transmitter, and
+                                                   the packet leaving port p is cut there.
+                                                   Packets already on their way to it leave
+                                                   whole ahead of the request.
+``<p>_tx_rst_n``    synchronizers on               Phits and credits in port p's transmit    As for a receive reset.
+                    ``<p>_tx_clk`` and, for the    and credit FIFOs (16 and 8 entries) are
+                    FIFOs' far side, ``core_clk``  lost, the rest of the packet leaving
+                                                   port p is cut, and every phit still on
+                                                   its way from the crossbar to port p is
+                                                   dropped (the permits of about the last six
+                                                   core cycles, up to three whole 2-phit
+                                                   packets).
+=================== ============================== ========================================= ========================================
 
 Each asynchronous FIFO is reset as a unit. Either domain's reset clears
 both of its sides, and a side leaves reset only when both have been

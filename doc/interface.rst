@@ -140,16 +140,22 @@ Link ports
 
 A cycle of ``<p>_rx_clk`` with ``valid`` set carries a phit, and a cycle with
 ``credit_valid`` or ``credit_init`` set carries a credit message. The two
-are independent. The transmitter sends its CRC in each cycle, also when it
-is idle, and puts no credit message in a cycle whose phit it flags.
+are independent. The transmitter puts no credit message in a cycle whose
+phit it flags. A receiver checks the CRC only in cycles with ``valid``,
+``credit_valid`` or ``credit_init`` set, so the CRC of a cycle with none of
+them set is free. In reset and in the first edges after it, ``tx_crc``
+need not match such a cycle's fields.
 
 While a port's receive FIFO is not operational (either reset asserted, or
 the release not yet seen by both sides), the port ignores its ``rx`` inputs.
-While its transmit FIFO is not operational, ``tx_valid``,
-``tx_credit_valid`` and ``tx_credit_init`` are 0. After any reset of the
-port or of the core, the first phit that the port sends is a RESYNC_REQ,
-and data follows only after the neighbour's answer. A packet that a credit
-exchange cuts ends at that RESYNC_REQ, with no KILL.
+``tx_valid``, ``tx_credit_valid`` and ``tx_credit_init`` are 0 from the
+second rising edge of ``<p>_tx_clk`` after ``<p>_tx_rst_n`` asserts, and
+from the third after ``core_rst_n`` asserts at the partition, until the
+transmit FIFO is operational again. The edges before can still send a phit
+or credit message that was read whole before the reset, with its CRC. After
+any reset of the port or of the core, the first phit that the port sends is
+a RESYNC_REQ, and data follows only after the neighbour's answer. A packet
+that a credit exchange cuts ends at that RESYNC_REQ, with no KILL.
 
 NIC port
 ~~~~~~~~
@@ -337,6 +343,6 @@ The outcome below holds wherever two requests can meet on one resource.
    * - A write and a read of one VC memory entry in one cycle
      - The read returns the old data. It cannot happen in operation, because an entry is written again only after its credit has gone upstream and back
    * - A reset of one domain while the other's clock is stopped
-     - The side whose clock runs stays idle until the far side, from its own clock, has cleared its pointer and released. The port neither accepts nor sends a transfer until then, and the credit exchange runs afterwards, repeated every 512 core cycles until it is answered
+     - The side whose clock runs stays idle until the far side, from its own clock, has cleared its pointer and released. Until then the port accepts no phit and sends no phit, not even the RESYNC_REQ, while its credit sideband can go on with WANTs and RETURNs. The credit exchange runs afterwards, repeated every 512 core cycles until it is answered
    * - Two NIC classes
      - Each class has a ready and buffers of its own, so a stalled class does not block the other

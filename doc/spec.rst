@@ -829,28 +829,34 @@ ANSWER, because an ANSWER needs all 65 values of its count.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``53944b4``, the last change to ``rtl/``. The
-first full layout of both levels, their sign-off runs and the review table
-called for no further RTL change. A later change to ``rtl/`` needs a reason
-from a sign-off report, a review row or a failing test, and is listed in
-this section with that reason. From the freeze on, CI also runs sign-off's
-coverage check at both levels.
+The RTL was frozen at commit ``53944b4``. A later change to ``rtl/`` needs
+a reason from a sign-off report, a review row or a failing test, and is
+listed in this section with that reason and the test that fails without
+it. From the freeze on, CI also runs sign-off's coverage check at both
+levels.
 
-Changes after the freeze are made as ECOs on the released layout. ``rtl/``
-and the layout scripts of the release stay as they are, so that make
-rebuilds its database, and each change is a patch in ``eco/`` that make
-applies to a copy of the sources in ``build/eco/src``.
+Release 1.2 changed the NIC port by a functional ECO on release 1.1's
+layout, and release 1.3 made that ECO again. Release 1.4 changes the
+partition and is a new layout of both levels from ``rtl/``, which now
+holds every change below. The ECO's patches (``eco/``) and stage
+(``flow/eco/``) stay in the tree and run at commit ``425bab2``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 10 26 64
 
    * - Release
-     - Patch
-     - Change and reason
+     - Files
+     - Change, reason and test
    * - 1.2
-     - ``nic_inj_ready_rtl.patch``
-     - The injection ready of each class is set from a used count of at most 123, not 124 (section NIC port). The chip's NIC offers on the ready of two cycles before, and with 124 a NIC offering at full rate into a class that is not read sends a phit into a full buffer. The ``inj_fill`` run shows the fault on the frozen RTL, where the overrun assertion fires and the phit is lost. No register is added
-   * - 1.2
-     - ``nic_inj_ready_tb.patch``
-     - The testbench's NIC offers on the N-2 rule by default (``+nic_offer_lag``) and the ``inj_fill`` run is added (testbench guide, section ECO bench)
+     - ``rtl/top/rtr_nic_inject.sv``
+     - The injection ready of each class is set from a used count of at most 123, not 124 (section NIC port). The chip's NIC offers on the ready of two cycles before, and with 124 a NIC offering at full rate into a class that is not read sends a phit into a full buffer. The ``inj_fill`` steps of the ``nic_class`` run fail without it, where the overrun assertion fires and the phit is lost
+   * - 1.4
+     - ``rtl/port/rtr_output.sv``
+     - Phits that arrive from the crossbar in HOLD are written into the transmit FIFO unless a reset has cleared it (section Credit flow control and resynchronization). Dropping them in every HOLD lost whole packets that had been permitted before the hold, whose credits their inputs had already returned. The ``exchange_keep`` run fails without it
+   * - 1.4
+     - ``rtl/common/rtr_async_fifo.sv``, ``rtl/port/rtr_output.sv``
+     - Each FIFO side takes its own reset and the far side's release through one register of its own clock, and reports release from a clear synchronizer. The transmitter sends a joined cycle only while both of its FIFOs are operational (section Clocks, resets and modes). A reset of the other domain could drop a FIFO's status within a cycle, so that registers which sample it at one edge disagree, for example a phit's valid and its data, and a phit with cleared bits and a matching CRC could leave or enter a VC buffer. The reset status check (``make reset-status``) fails without it
+   * - 1.4
+     - ``rtl/port/rtr_input.sv``
+     - Routes computed in consecutive core cycles queue for the pattern table's update, and no speculation starts while one waits (section Prediction). The second update had taken the port in the lookup's cycle and trained from the entry of the previous history. The ``predict_pair`` run fails without it
