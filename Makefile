@@ -464,5 +464,6 @@ include tools/sim_checks.mk
 include tools/sim_bench.mk
 include tests/sim_checks.mk
 include tests/reset/reset_status.mk
+include tests/release13/release13.mk
 include flow/checks/checks.mk
 include flow/handoff/handoff.mk

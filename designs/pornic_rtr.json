@@ -240,7 +240,7 @@
       "+test=config",
       "+test=ppm",
       "+test=random +seed=3",
-      "+test=kill_order,resync_kill"
+      "+test=kill_order,resync_kill,exchange_keep,predict_pair"
     ],
     "timescale": "1ps/1ps"
   },

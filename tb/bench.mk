@@ -18,7 +18,7 @@ BENCH_SOURCES = $(BENCH_PACKAGE) $(BENCH_PACKAGES) $(filter-out $(BENCH_PACKAGE)
 
 # One run per entry; test:seed adds +seed
 BENCH_RUNS := workload predict crc reset_core reset_rx reset_tx credits nic_class config ppm \
-    random:3 kill_order resync_kill
+    random:3 kill_order resync_kill exchange_keep predict_pair
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps --threads 1 -j $(BENCH_THREADS) \
     -Wno-fatal -Wno-lint -Wno-style

@@ -1436,6 +1436,340 @@ module rtr_tb;
     finish_run();
   endtask
 
+  // Credit exchanges on a busy output. xp, zp and the NIC each keep four two-phit packets
+  // queued for wn, and wn's neighbour starts an exchange every few hundred core cycles,
+  // alternately by WANT and by a RETURN with one bit of its count flipped. Such an exchange
+  // resets nothing, so the only packet for wn that may fail to arrive whole is the one open
+  // on the link at the RESYNC_REQ.
+  localparam int KEEP_OUTPUT = 7;
+  localparam int KEEP_SOURCES[3] = '{0, 4, PORT_NIC};
+  localparam int KEEP_QUEUED = 4;
+  localparam int KEEP_EXCHANGES = 12;
+  localparam int KEEP_BUSY_CYCLES = 100;
+  localparam real KEEP_BUSY_PCT = 90.0;
+
+  rtr_tb_packet keep_open[$];
+  int keep_sent[9];
+  int keep_delivered;
+
+  // Drop the packets that have arrived whole
+  function automatic void keep_prune();
+    rtr_tb_packet rest[$];
+    foreach (keep_open[i]) begin
+      if (keep_open[i].state == PKT_DELIVERED) begin
+        keep_delivered++;
+      end else begin
+        rest.push_back(keep_open[i]);
+      end
+    end
+    keep_open = rest;
+  endfunction
+
+  // Top up every source, with link inputs turning through their VCs and the NIC through its
+  // classes, so both output VCs of wn carry packets
+  function automatic void keep_feed();
+    rtr_tb_packet p;
+    int waiting[9];
+    int source;
+    int vc;
+    keep_prune();
+    foreach (waiting[s]) waiting[s] = 0;
+    foreach (keep_open[i]) begin
+      p = keep_open[i];
+      if ((p.state == PKT_QUEUED || p.state == PKT_PENDING) && !p.resync_cut) waiting[p.source]++;
+    end
+    foreach (KEEP_SOURCES[i]) begin
+      source = KEEP_SOURCES[i];
+      while (waiting[source] < KEEP_QUEUED) begin
+        vc = source == PORT_NIC ? keep_sent[source] % 2 : keep_sent[source] % NUM_VCS;
+        p = env.route_packet(source, KEEP_OUTPUT, 2, vc, TYPE_DATA);
+        env.send(p);
+        keep_open.push_back(p);
+        keep_sent[source]++;
+        waiting[source]++;
+      end
+    end
+  endfunction
+
+  task automatic keep_cycles(int count);
+    repeat (count) begin
+      keep_feed();
+      cycles(1);
+    end
+  endtask
+
+  // Sort the packets that started before the request. Each must have arrived whole or be the
+  // single packet cut there.
+  function automatic int keep_settle(string label, real request_time);
+    rtr_tb_packet rest[$];
+    rtr_tb_packet p;
+    int cut;
+    int lost;
+    string missing;
+    keep_prune();
+    cut = 0;
+    lost = 0;
+    missing = "";
+    foreach (keep_open[i]) begin
+      p = keep_open[i];
+      if (p.resync_cut) begin
+        cut++;
+      end else if (p.started && p.t_first < request_time) begin
+        lost++;
+        missing = {missing, $sformatf(" %0d", p.id)};
+      end else begin
+        rest.push_back(p);
+      end
+    end
+    keep_open = rest;
+    if (lost > 0) begin
+      env.error($sformatf("exchange_keep: %s: %0d packets for wn started before the RESYNC_REQ and neither arrived whole nor were cut by it (packets%s)",
+                          label, lost, missing));
+    end
+    if (cut > 1) env.error($sformatf("exchange_keep: %s cut %0d packets on wn, and at most one may be cut", label, cut));
+    return cut;
+  endfunction
+
+  // Share of wn's link cycles that carried data over the next few cycles
+  task automatic keep_busy(string label, output real busy);
+    longint phits;
+    longint edges;
+    phits = env.link[KEEP_OUTPUT].data_phits;
+    edges = env.link[KEEP_OUTPUT].tx_edges;
+    keep_cycles(KEEP_BUSY_CYCLES);
+    busy = 100.0 * real'(env.link[KEEP_OUTPUT].data_phits - phits) / real'(env.link[KEEP_OUTPUT].tx_edges - edges);
+    if (busy < KEEP_BUSY_PCT) begin
+      env.error($sformatf("exchange_keep: wn carried data in %0.1f%% of its link cycles before %s", busy, label));
+    end
+  endtask
+
+  task automatic exchange_keep_steps();
+    string kind;
+    string label;
+    string previous;
+    real request_time;
+    real busy;
+    real busy_before;
+    real lowest_busy;
+    int requests;
+    int waited;
+    int cut;
+    int cuts[2];
+    int delivered;
+    configure(HOME, 8'h00, 8'h00, 2'd2);
+    env.note("exchange_keep: xp, zp and the NIC keep wn busy while its neighbour starts credit exchanges");
+    env.mode = MODE_IDLE;
+    env.link[0].interleave = 1'b0;
+    env.link[4].interleave = 1'b0;
+    env.link[KEEP_OUTPUT].hold_budget = 0;
+    keep_open.delete();
+    foreach (keep_sent[s]) keep_sent[s] = 0;
+    keep_delivered = 0;
+    cuts = '{0, 0};
+    lowest_busy = 100.0;
+
+    // Outputs carry data only once the router's transmitters have their answers after a core reset
+    keep_cycles(300);
+
+    for (int k = 0; k <= KEEP_EXCHANGES; k++) begin
+      if (k % 2 == 0) begin
+        kind = "WANT";
+      end else begin
+        kind = "bit error";
+      end
+      label = k == KEEP_EXCHANGES ? "the drain" : $sformatf("%s %0d", kind, k / 2 + 1);
+      keep_busy(label, busy);
+      if (busy < lowest_busy) lowest_busy = busy;
+
+      // The previous exchange made one request, and every packet that started before it has
+      // arrived whole or was cut there
+      if (k > 0) begin
+        if (env.link[KEEP_OUTPUT].requests_seen != requests + 1) begin
+          env.error($sformatf("exchange_keep: %s gave %0d RESYNC_REQs on wn, expected one", previous,
+                              env.link[KEEP_OUTPUT].requests_seen - requests));
+        end
+        cut = keep_settle(previous, request_time);
+        cuts[(k - 1) % 2] += cut;
+        env.note($sformatf("exchange_keep: %s, wn busy %0.1f%% before it, RESYNC_REQ %0d cycles after it, %0d packets for wn delivered since, %0d cut",
+                           previous, busy_before, waited, keep_delivered - delivered, cut));
+      end
+      if (k == KEEP_EXCHANGES) break;
+
+      // Start the exchange and wait for the router's request
+      busy_before = busy;
+      requests = env.link[KEEP_OUTPUT].requests_seen;
+      delivered = keep_delivered;
+      if (k % 2 == 0) begin
+        env.link[KEEP_OUTPUT].send_want();
+      end else begin
+        env.link[KEEP_OUTPUT].return_flip_bit = k % 7;
+      end
+      waited = 0;
+      while (env.link[KEEP_OUTPUT].requests_seen == requests && waited < 300) begin
+        keep_cycles(1);
+        waited++;
+      end
+      request_time = $realtime;
+      if (env.link[KEEP_OUTPUT].requests_seen == requests) begin
+        env.error($sformatf("exchange_keep: no RESYNC_REQ on wn within %0d cycles of %s", waited, label));
+      end
+
+      // Keep the traffic up until the next exchange, a few hundred cycles later
+      keep_cycles(300 + 23 * k - waited - KEEP_BUSY_CYCLES);
+      previous = label;
+    end
+
+    // Drain, after which every packet must have arrived
+    env.note("exchange_keep: sources stop");
+    wait_sources(2000);
+    wait_quiet(300, 4000);
+    void'(keep_settle("the drain", $realtime));
+    env.note($sformatf("exchange_keep: %0d packets for wn delivered, %0d cut by a WANT and %0d by a bit error, wn busy at least %0.1f%% ahead of each exchange",
+                       keep_delivered, cuts[0], cuts[1], lowest_busy));
+    if (cuts[0] + cuts[1] == 0) env.error("exchange_keep: no exchange cut a packet, so no hold met a packet in progress");
+    env.link[KEEP_OUTPUT].hold_budget = HOLD_LOSSES;
+  endtask
+
+  task automatic test_exchange_keep();
+    exchange_keep_steps();
+    finish_run();
+  endtask
+
+  // Two routes of zp in consecutive core cycles. The histories wn wn wn wn (0x7777) and wn wn wn
+  // zn (0x7775) index the pattern table entries 0x00 and 0x02 under the same tag, 0x77. A round
+  // trains 0x00 toward wn, then sends a packet to zn on VC 0 and one to wp on VC 1 whose H0s and
+  // H1s alternate in four consecutive link cycles, so their routes are computed in consecutive
+  // core cycles. The route to wp updates 0x02 and must train from a read of 0x02, never from the
+  // read of 0x00 that is still held. Four packets bring the history back to wn wn wn zn, and a
+  // probe to zn with its H1 ten link cycles late then reads 0x02.
+  localparam int PAIR_INPUT = 4;
+  localparam int PAIR_ROUNDS = 4;
+
+  // Time of the latest core clock edge
+  real core_edge_ns;
+
+  always @(posedge core_clk) core_edge_ns = $realtime;
+
+  // Return on a receive edge of zp that falls 0.30 to 0.42 ns after a core edge. Each receive
+  // edge falls 111 ps later in the core cycle than the one before, so one of nine does.
+  task automatic align_pair_input();
+    real offset;
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge rx_clk[PAIR_INPUT]);
+      offset = $realtime - core_edge_ns;
+      edges++;
+    end while ((offset < 0.30 || offset >= 0.42) && edges < 16);
+  endtask
+
+  // A packet from zp. A packet to zn needs no hop in w, and its direction bits allow only the
+  // given w port, so the veto stops every other prediction of that port.
+  function automatic rtr_tb_packet pair_packet(int out_port, int length, int vc, int w_port);
+    rtr_tb_packet p;
+    p = env.route_packet(PAIR_INPUT, out_port, length, vc, TYPE_DATA);
+    if (out_port == 5) begin
+      p.clean[1][15:12] = env.target.coord[15:12];
+      p.clean[0][H0_DIRECTION_LSB + 6] = w_port == 6;
+      p.clean[0][H0_DIRECTION_LSB + 7] = w_port == 7;
+      p.received[0] = p.clean[0];
+      p.received[1] = p.clean[1];
+    end
+    return p;
+  endfunction
+
+  function automatic void pair_routes(int routes[$]);
+    foreach (routes[k]) env.send(pair_packet(routes[k], 2, 0, -1));
+  endfunction
+
+  task automatic pair_settle();
+    wait_sources(2000);
+    wait_quiet(64, 4000);
+  endtask
+
+  // One round. After zn zn zn wn (0x5557), the next route updates entry 0x02 under the tag 0x55,
+  // so the route to wp that later comes from wn wn wn zn misses there. The mirror round sends a
+  // lone packet to wp from wn wn wn zn first, which leaves {wp, 1} for the pair to raise, and its
+  // probe allows wp instead of wn. The pair starts `offset` link cycles after an edge at a fixed
+  // phase of the core clock.
+  task automatic pair_round(int offset, bit mirror, output rtr_tb_packet probe);
+    rtr_tb_packet first;
+    rtr_tb_packet second;
+    real period;
+
+    // Move entry 0x02 to another tag
+    pair_routes('{5, 5, 5, 7});
+
+    // Seed entry 0x02 with {wp, 1}
+    if (mirror) pair_routes('{7, 7, 7, 5, 6});
+
+    // Train wn wn wn wn toward wn
+    pair_routes('{7, 7, 7, 7, 7, 7, 7, 7});
+    pair_settle();
+
+    // Send the pair as H0 VC 0, H0 VC 1, H1 VC 0, H1 VC 1
+    align_pair_input();
+    first = pair_packet(5, 2, 0, -1);
+    first.gap[0] = offset;
+    second = pair_packet(6, 2, 1, -1);
+    second.gap[0] = offset + 1;
+    env.send(first);
+    env.send(second);
+    pair_settle();
+    period = env.clock_period[RX_CLOCK + PAIR_INPUT];
+    if ($rtoi((second.t_first - first.t_first) / period + 0.5) != 1 ||
+        $rtoi((first.t_last - first.t_first) / period + 0.5) != 2 ||
+        $rtoi((second.t_last - first.t_first) / period + 0.5) != 3) begin
+      env.error($sformatf("predict_pair: %s and %s did not alternate in four consecutive link cycles",
+                          first.describe(), second.describe()));
+    end
+
+    // Restore wn wn wn zn, then probe from an idle VC
+    pair_routes('{7, 7, 7, 5});
+    pair_settle();
+    probe = pair_packet(5, 5, 0, mirror ? 6 : 7);
+    probe.gap[1] = 10;
+    env.send(probe);
+    pair_settle();
+  endtask
+
+  task automatic predict_pair_steps();
+    rtr_tb_packet probe;
+    string fate;
+    configure(HOME, 8'hFF, 8'h00, 2'd2);
+    env.note("predict_pair: zp computes two routes in consecutive core cycles, then probes the entry that the second trained");
+    env.link[PAIR_INPUT].interleave = 1'b1;
+
+    // Wait out the 256 writes that clear the pattern table after a core reset
+    cycles(256);
+
+    // Entry 0x02 holds {wp, 1}, so the probe must wait for its route
+    for (int round = 0; round < PAIR_ROUNDS; round++) begin
+      pair_round(2 * round, 1'b0, probe);
+      fate = probe.fragments > 0 ? $sformatf("killed on %s", port_name(probe.fragment_port)) : "no KILL";
+      env.note($sformatf("predict_pair: round %0d, pair %0d link cycles after the aligned edge, probe %s", round,
+                         2 * round, fate));
+      if (probe.fragments > 0 || probe.state != PKT_DELIVERED) begin
+        env.error($sformatf("predict_pair: %s was speculated or lost, although wn wn wn zn was trained only toward wp (%s)",
+                            probe.describe(), fate));
+      end
+    end
+
+    // Entry 0x02 holds {wp, 2}, so the probe must be predicted toward wp
+    pair_round(0, 1'b1, probe);
+    fate = probe.fragments > 0 ? $sformatf("killed on %s", port_name(probe.fragment_port)) : "no KILL";
+    env.note($sformatf("predict_pair: mirror round, probe %s", fate));
+    if (probe.fragments == 0 || probe.fragment_port != 6 || probe.state != PKT_DELIVERED) begin
+      env.error($sformatf("predict_pair: %s was not predicted toward wp after the pair raised its entry (%s)",
+                          probe.describe(), fate));
+    end
+  endtask
+
+  task automatic test_predict_pair();
+    predict_pair_steps();
+    finish_run();
+  endtask
+
   // A comma-separated list runs tests that end drained one after another in one simulation, and
   // the checks of the end of a run once after the last
   task automatic chain_tests(string list);
@@ -1457,6 +1791,8 @@ module rtr_tb;
       case (names[i])
         "kill_order": kill_order_steps();
         "resync_kill": resync_kill_steps();
+        "exchange_keep": exchange_keep_steps();
+        "predict_pair": predict_pair_steps();
         default: env.error($sformatf("test %s cannot run in a list", names[i]));
       endcase
     end
@@ -2329,6 +2665,8 @@ module rtr_tb;
       "random": test_random();
       "kill_order": test_kill_order();
       "resync_kill": test_resync_kill();
+      "exchange_keep": test_exchange_keep();
+      "predict_pair": test_predict_pair();
       default: chain_tests(test);
     endcase
   end

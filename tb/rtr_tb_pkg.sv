@@ -81,9 +81,9 @@ package rtr_tb_pkg;
   localparam real REPEAT_ALLOWANCE_NS = 1200.0;
   localparam real ANSWER_ALLOWANCE_NS = 3000.0;
 
-  // Packets an output may lose when its transmitter holds (its current and next owner), and
-  // when a reset also clears its 16-entry transmit FIFO
-  localparam int HOLD_LOSSES = 2;
+  // Whole packets an output may lose when its transmitter holds without a reset of its transmit
+  // FIFO, and when a reset also clears that 16-entry FIFO and the phits on their way to it
+  localparam int HOLD_LOSSES = 0;
   localparam int RESET_LOSSES = 12;
 
   typedef class rtr_tb_env;
@@ -607,6 +607,12 @@ package rtr_tb_pkg;
     bit cycle_bit_error;
     logic [63:0] cycle_data_flip;
     logic [7:0] cycle_crc_flip;
+    logic [6:0] cycle_count_flip;
+
+    // Packets that the output may lose to an exchange that a WANT or a bit error of this
+    // neighbour starts, and the bit of credit_count to flip on the next RETURN (-1 for none)
+    int hold_budget;
+    int return_flip_bit;
 
     // Receiver from the router, on the router's transmit clock
     bit receiver_held;
@@ -668,6 +674,8 @@ package rtr_tb_pkg;
       tx_state = TX_RESET;
       receiver_held = 1'b1;
       consume_percent = 100;
+      hold_budget = HOLD_LOSSES;
+      return_flip_bit = -1;
       last_request_time = -1.0e9;
       foreach (current[v]) current[v] = null;
       foreach (send_queue[v]) send_queue[v] = new();
@@ -743,7 +751,7 @@ package rtr_tb_pkg;
       message_kind.push_back(MSG_WANT);
       message_vc.push_back(0);
       message_count.push_back(0);
-      void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, HOLD_LOSSES, "WANT from the neighbour"));
+      void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, hold_budget, "WANT from the neighbour"));
     endfunction
 
     // A trigger in RUN opens an exchange under the other tag. During an exchange it repeats the
@@ -799,6 +807,7 @@ package rtr_tb_pkg;
       cycle_bit_error = 1'b0;
       cycle_data_flip = '0;
       cycle_crc_flip = '0;
+      cycle_count_flip = '0;
       cycle_started_after = 1'b0;
       tx_cycle++;
       rx_edges++;
@@ -882,8 +891,9 @@ package rtr_tb_pkg;
       if (cycle_flagged) c.crc = ~c.crc;
       c.crc = c.crc ^ cycle_crc_flip;
       c.phit = c.phit ^ cycle_data_flip;
+      c.credit_count = c.credit_count ^ cycle_count_flip;
       if (cycle_bit_error) begin
-        void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, HOLD_LOSSES, "bit error toward the router"));
+        void'(env.scoreboard.open_window(WINDOW_OUTPUT, port, hold_budget, "bit error toward the router"));
       end
       return c;
     endfunction
@@ -1030,6 +1040,15 @@ package rtr_tb_pkg;
           c.credit_vc = 3'(v);
           c.credit_count = 7'(count);
           return_vc = v;
+
+          // Flip one bit of the count after the CRC, in a cycle without a phit
+          if (return_flip_bit >= 0 && !c.valid) begin
+            cycle_count_flip = 7'h1 << return_flip_bit;
+            cycle_bit_error = 1'b1;
+            env.note($sformatf("%s: neighbour sends a RETURN of %0d credits for VC %0d with bit %0d of its count flipped",
+                               name(), count, v, return_flip_bit));
+            return_flip_bit = -1;
+          end
           return;
         end
       end
