@@ -54,6 +54,35 @@ proc pin_location {iterm} {
     list $x $y
 }
 
+# Centre of the nearest vertical power strap on a layer beyond an edge, at a
+# height that the strap spans
+proc strap_beyond {block layer edge side y} {
+    set best ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "POWER"} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                if {[$wire getDY] < [$wire getDX] || $y < [$wire yMin] || $y > [$wire yMax]} {
+                    continue
+                }
+                set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                if {($centre - $edge) * $side <= 0} {
+                    continue
+                }
+                if {$best eq "" || abs($centre - $edge) < abs($best - $edge)} {
+                    set best $centre
+                }
+            }
+        }
+    }
+    return $best
+}
+
 # Give each memory a clock buffer of its own beside its clock pins, driven
 # from the net that feeds the nearest leaf buffer of its tree, so that the
 # memory sees the same number of buffers as the registers around it
@@ -98,9 +127,23 @@ dict for {name entries} $memories {
     set box [[$first getInst] getBBox]
     set gap [ord::microns_to_dbu 1.0]
     if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+        set side -1
         set x [expr {[$box xMin] - $gap - [$master getWidth]}]
     } else {
+        set side 1
         set x [expr {[$box xMax] + $gap}]
+    }
+
+    # Move the buffer under the first supply strap beyond the pin edge
+    # Where the grid leaves the pin side of a memory without straps, a buffer
+    # at the edge draws its current along several um of rails.
+    if {[info exists ::env(MEMORY_BUFFER_STRAP)]} {
+        set edge [expr {$side > 0 ? [$box xMax] : [$box xMin]}]
+        set strap [strap_beyond $block $::env(MEMORY_BUFFER_STRAP) $edge $side $y]
+        if {$strap eq ""} {
+            error "clock: no $::env(MEMORY_BUFFER_STRAP) strap beyond the pin edge of $name"
+        }
+        set x [expr {$strap - [$master getWidth] / 2}]
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -23,6 +23,39 @@ foreach line [split [read $report] "\n"] {
     }
 }
 close $report
+
+# Take in the nets of a block's other pins near each fault at that block
+# A fault at a memory pin can stay while only its own net is routed again,
+# because its neighbours keep the tracks that would clear it.
+set report [open $::env(ECO_DRC)]
+set blocks {}
+foreach line [split [read $report] "\n"] {
+    if {[regexp {srcs:.*inst:(\S+)} $line match name]} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst ne "NULL" && [$inst isBlock]} {
+            set blocks [list $inst]
+        } else {
+            set blocks {}
+        }
+    } elseif {[llength $blocks] && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line \
+            match x0 y0 x1 y1]} {
+        set cx [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+        set cy [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+        set reach [ord::microns_to_dbu 2.0]
+        foreach iterm [[lindex $blocks 0] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found px py
+            if {$found && abs($px - $cx) <= $reach && abs($py - $cy) <= $reach} {
+                dict set nets [$net getName] $net
+            }
+        }
+        set blocks {}
+    }
+}
+close $report
 puts "eco: [dict size $nets] nets to route again"
 if {[dict size $nets] == 0} {
     puts "eco: nothing to repair"

@@ -16,6 +16,10 @@ include $(PROJECT_ROOT)/flow/common/route.mk
 export PRE_CTS_TCL = $(FLOW)/pornic_rtr/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW)/pornic_rtr/clock_post.tcl
 
+# The NIC memories' pin edges have no core strap within 6.5 um, so their clock
+# buffers go under the first M5 power strap beyond it
+export MEMORY_BUFFER_STRAP = M5
+
 # The top's hold repair may use the delay cells, which the platform keeps
 # out of the layout
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
