@@ -17,13 +17,22 @@ RELEASE13_STATUS_NETS := $(foreach fifo,u_output.u_credit_fifo u_output.u_tx_fif
 
 # Copy rtl/ and take the partition back to release 1.3. The patch must apply
 # cleanly, so it fails once rtl/port or rtl/common change without a new patch.
+# Only files whose content changed replace those of the last copy, so that
+# the bench is not built again for nothing.
 release13-src:
-	@rm -rf $(RELEASE13)/src
-	@mkdir -p $(RELEASE13)/src
-	@cp -r rtl $(RELEASE13)/src/
-	@cd $(RELEASE13)/src && patch -p1 -s --forward --no-backup-if-mismatch \
+	@rm -rf $(RELEASE13)/next
+	@mkdir -p $(RELEASE13)/next $(RELEASE13)/src
+	@cp -r rtl $(RELEASE13)/next/
+	@cd $(RELEASE13)/next && patch -p1 -s --forward --no-backup-if-mismatch \
 	    < $(PROJECT_ROOT)/tests/release13/rtl_1.3.patch \
 	    || { echo "bench-1.3: FAIL tests/release13/rtl_1.3.patch does not apply to rtl/"; exit 1; }
+	@cd $(RELEASE13)/next && find rtl -type f | while read file; do \
+	    mkdir -p $(RELEASE13)/src/$$(dirname $$file); \
+	    cmp -s $$file $(RELEASE13)/src/$$file || cp $$file $(RELEASE13)/src/$$file; \
+	done
+	@cd $(RELEASE13)/src && find rtl -type f | while read file; do \
+	    [ -f $(RELEASE13)/next/$$file ] || rm $$file; \
+	done
 	@echo "bench-1.3: release 1.3 partition RTL in $(RELEASE13_RTL)"
 
 # Run each new test and the reset status check on the older RTL, where each
