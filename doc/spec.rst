@@ -275,9 +275,10 @@ Prediction
 
 Each partition predicts from a history ``h[15:0]`` of the routes of its
 last four clean, non-stray packets, four bits each and the newest in
-``h[3:0]``. Only a core reset clears it. The pattern
-table (256 x 32, one port) is indexed by ``h[7:0] ^ h[15:8]`` and tagged
-with ``h[15:8]``:
+``h[3:0]``. Only a core reset clears it. After a core reset the table is
+cleared by 256 writes, and routes computed meanwhile enter the history but
+train nothing. The pattern table (256 x 32, one port) is indexed by
+``h[7:0] ^ h[15:8]`` and tagged with ``h[15:8]``:
 
 ========== ==================================
 Bits       Field
