@@ -10,20 +10,47 @@ with its four memories and the configuration decoder. You see the block
 only through the top's ports, which the interface document (PORNIC-RTR
 interface, section Top ports) lists with their widths and clocks.
 
-The layout described here is that of release 1.3, commit ``425bab2``,
-built from a clean checkout in run release-07, which gave SIGNOFF PASS at
-both levels under sign-off's release bars and passed every check of the
-project's own. Release 1.3 is release 1.1's layout with one functional ECO
-at the top (sections Changes in release 1.3 and 1.2). The partition is
-laid out exactly as in release 1.0. Every figure below names the run it
-comes from. Figures that name run release-06 were measured on release
-1.2's layout, which differs from release 1.3's only in the ECO's wiring.
-The record of run release-07 gives the figures that moved: clock arrivals
-and the worst slacks of the design by less than 1 ps, the NIC ports'
-figures by up to 3 ps (next section), and the slack at the two changed
-endpoints (run eco-02). Short
-excerpts of the sign-off reports and of the hand-off timing reports are in
-the documents Sign-off excerpts and Hand-off timing excerpts in ``runs/``.
+The layout described here is that of release 1.4, in which both levels
+were laid out again from the RTL in run release-08. That run gave SIGNOFF
+PASS at both levels under sign-off's release bars and passed every check
+of the project's own. Every figure below names the run it comes from.
+Figures that name run release-06 or release-07 were measured on the
+layout of release 1.3 and were not measured again on this layout, so they
+can differ from it by a few ps. Short excerpts of the sign-off reports and
+of the hand-off timing reports are in the documents Sign-off excerpts and
+Hand-off timing excerpts in ``runs/``.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 mends three faults of the port partition. The ports, pins, pin
+order, outline, supply pins and scan ports are those of release 1.3: the
+final DEFs of both levels have the same die areas and pin sections, and the
+partition's LEF is identical apart from its header (run release-08). What
+changes at the ports:
+
+* A credit exchange that the neighbour starts with a WANT or a bit error
+  cuts only the packet on the link. Every packet that the router had
+  started toward that port arrives whole ahead of the RESYNC_REQ. In
+  release 1.3 up to three whole packets could be lost at each such
+  exchange, although their credits had gone upstream. What a reset loses
+  at an output is listed in section Resets.
+* When ``core_rst_n`` asserts, ``<p>_tx_valid``, ``<p>_tx_credit_valid``
+  and ``<p>_tx_credit_init`` are 0 from the third rising edge of
+  ``<p>_tx_clk``, and the two edges before can only send a cycle that was
+  read whole before the reset, with its CRC. In release 1.3 a phit with
+  cleared bits and a matching CRC could leave in that window, and a
+  receive reset could write a phit with mixed data into a VC buffer
+  (PORNIC-RTR interface, section Link ports).
+* Two routes computed in consecutive core cycles train the prediction
+  table correctly, so fewer packets are mispredicted. This changes only
+  speed.
+
+Reload every view of both levels: GDS, LEF, Liberty, netlists, SPEF and
+the written constraints. The netlists and the GDS of both levels are new,
+and the release 1.2 change of the NIC port, which release 1.3 carried as
+an ECO, is now part of the top's own netlist. Your NIC keeps the N-2 rule
+of release 1.2.
 
 Changes in release 1.3
 ----------------------

@@ -11,7 +11,7 @@ pornic_rtr,exceptions,13
 pornic_rtr,hold_slack_ns,0.005483
 pornic_rtr,max_delays_ns,0.7
 pornic_rtr,period_ns,0.8889
-pornic_rtr,power_mw,47.6055
+pornic_rtr,power_mw,379.532
 pornic_rtr,setup_slack_ns,0.043854
 pornic_rtr,synth_cells,23156
 pornic_rtr,timed_endpoints,25134
