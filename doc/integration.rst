@@ -280,18 +280,20 @@ for each pattern table and 2.4 mW for each NIC memory, and feeds each level
 at its supply pins.
 
 ============ ======= =================== ==============================================
-Level        Limit   Drop (release-06)   Note
+Level        Limit   Drop (release-08)   Note
 ============ ======= =================== ==============================================
-pornic_rtr   1.5%    1.10% (6.9 mV)      worst on ``VSS`` at the clock buffer beside
-                                         the first injection memory
-rtr_port     1.5%    0.89% (5.6 mV)      fed at its own M6 pins
+pornic_rtr   1.5%    1.06% (6.7 mV)      worst on ``VDD`` in the row beside the pin
+                                         edge of the first ejection memory
+rtr_port     1.5%    0.84% (5.3 mV)      fed at its own M6 pins
 ============ ======= =================== ==============================================
 
-The two levels' drops add, so the block takes at most 1.99% between your
+The two levels' drops add, so the block takes at most 1.90% between your
 M7 connection and its cells, and your own grid's drop up to the M7 straps
 comes on top of that. Sign-off's power on the testbench's workload at the
-slow corner is 378.8 mW for the whole block, of which 41.4 mW for each
-partition (run release-06).
+slow corner is 379.5 mW for the whole block, of which 41.5 mW for each
+partition (run release-08). The clock buffer of each NIC memory stands
+under the first M5 strap beyond the memory's pin edge, because the grid
+leaves no core strap within 6.5 um of that edge.
 
 Clocks
 ------
@@ -319,32 +321,34 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The figures below are taken from the flat timing of both levels with the
-layout flow's extraction of both (run release-06, ``build/checks/flat/slow``
-and ``build/checks/flat/fast``). Each clock sink is taken midway between its
-early and late arrival, which leaves out the derates. The link figures
-cover all eight ports, whose means differ by less than 0.5 ps, and the slow
-figures agree with the clocking document (Clock trees and skew schedule,
-section Measured trees).
+layout flow's extraction of both (run release-08,
+``build/checks/flat/slow`` and ``build/checks/flat/fast``). Each clock sink
+is taken midway between its early and late arrival, which leaves out the
+derates. The link figures cover all eight ports, whose means differ by less
+than 0.5 ps, except that xp's receive clock arrives 5.2 ps earlier on
+average (167.4 ps at the slow corner). The clocking document (Clock trees
+and skew schedule, section Measured trees) describes the trees of release
+1.3's layout.
 
 ============================== ======== ========== ========== ========== ========
 Sinks                          Corner   Min (ps)   Mean (ps)  Max (ps)   Limit
 ============================== ======== ========== ========== ========== ========
-``core_clk``, 35,014 registers slow     354.8      368.9      392.3      595 ps
-``core_clk``, 44 memories      slow     364.9      383.6      399.2      595 ps
-``<p>_rx_clk``, 873 registers  slow     119.3      170.7      178.3      350 ps
-``<p>_tx_clk``, 217 registers  slow     127.4      128.9      130.5      350 ps
-``core_clk``, 35,014 registers fast     236.2      249.1      270.7
-``core_clk``, 44 memories      fast     246.3      258.2      272.8
-``<p>_rx_clk``, 873 registers  fast     78.1       105.9      116.0
-``<p>_tx_clk``, 217 registers  fast     80.9       82.4       83.9
+``core_clk``, 35,246 registers slow     356.5      378.5      414.6      595 ps
+``core_clk``, 44 memories      slow     369.8      393.2      422.2      595 ps
+``<p>_rx_clk``, 876 registers  slow     115.8      172.0      180.8      350 ps
+``<p>_tx_clk``, 223 registers  slow     129.7      131.8      133.3      350 ps
+``core_clk``, 35,246 registers fast     232.9      253.6      279.7
+``core_clk``, 44 memories      fast     246.6      262.9      286.2
+``<p>_rx_clk``, 876 registers  fast     76.4       107.0      114.1
+``<p>_tx_clk``, 223 registers  fast     80.9       83.0       84.6
 ============================== ======== ========== ========== ========== ========
 
 The earliest receive sinks are the 89 receive capture registers of each
-partition, which the skew schedule advances by 50 ps (measured -51.8 ps,
-run release-06) to save hold buffers on the receive inputs. The other
-receive registers lie between 172.0 and 178.3 ps at the slow corner. The
-spine's own 4,806 registers have a mean of 382.6 ps at the slow corner and
-259.9 ps at the fast one.
+partition, which the skew schedule advances by 50 ps (measured -50.7 ps,
+run release-08) to save hold buffers on the receive inputs. The other
+receive registers lie between 167.6 and 180.8 ps at the slow corner. The
+spine's own 4,806 registers have a mean of 392.7 ps at the slow corner and
+263.9 ps at the fast one.
 
 The port budgets count from the mean clock arrival at the block's
 registers, not from the clock pin. The registers of your chip that talk to
@@ -354,9 +358,9 @@ which is the mean insertion after the edge at the block's pin:
 ============== ============ ============
 Clock          Slow corner  Fast corner
 ============== ============ ============
-``core_clk``   368.9 ps     249.1 ps
-``<p>_rx_clk`` 170.7 ps     105.9 ps
-``<p>_tx_clk`` 128.9 ps     82.4 ps
+``core_clk``   378.5 ps     253.6 ps
+``<p>_rx_clk`` 172.0 ps     107.0 ps
+``<p>_tx_clk`` 131.8 ps     83.0 ps
 ============== ============ ============
 
 Resets
@@ -465,27 +469,28 @@ arrival lies nearest the mean, for the core clock and the scan clock. The
 top's database sees the partitions' registers only through their views,
 so the link budgets there have no reference pin and count from the clock
 pin. The flat timing counts every budget from the registers of both
-levels. Both passed in run release-06, so the link budgets hold whether
+levels. Both passed in run release-08, so the link budgets hold whether
 you count them from the pin or from the registers. The written constraints
 take the reference pins of the slow corner.
 
 The flat timing was run on both extractions of the layouts. The hand-off's
 flat reports read sign-off's extraction, and the project's own check
 (``make flat-timing``) reads the layout flow's, because it is the more
-pessimistic for setup (run release-06).
+pessimistic for setup (run release-08).
 
 ======================================== ============ ============
 Flat timing on the extraction of         Setup, slow  Hold, fast
 ======================================== ============ ============
-sign-off (hand-off flat reports)         +35.0 ps     +6.1 ps
-the layout flow (``make flat-timing``)   +23.3 ps     +6.3 ps
+sign-off (hand-off flat reports)         +48.8 ps     +9.0 ps
+the layout flow (``make flat-timing``)   +37.4 ps     +9.1 ps
 ======================================== ============ ============
 
-On both, the worst setup path lies inside the block. It runs from the
-request register ``u_input.u_request.request[13]`` of ``u_port_zn`` into
-the allocator's ``owner_onehot`` registers. The NIC ports have the flat
-setup slack below at the slow corner (sign-off's extraction, run
-release-06).
+On sign-off's extraction the worst setup path lies inside the block. It
+runs from the credit VC register ``u_output.sa_credit_vc[0]`` of
+``u_port_yn`` into the allocator's ``credits`` registers (run release-08).
+The NIC ports had the flat setup slack below at the slow corner on
+release 1.3's layout (sign-off's extraction, run release-06). The hand-off
+timing excerpts give the worst paths of this layout.
 
 ===================== ========= ===========
 Ports                 Direction Setup slack
@@ -613,32 +618,32 @@ on sign-off's extraction. First, it times the top's views at the slow
 corner (setup) and the fast corner (hold) with the block's instance
 derated by 5%, and compares them with the flat timing at every port that
 has a budget, in both modes. The views differ from the flat timing by the
-figures below (run release-06).
+figures below (run release-08).
 
 ================= ======= ==================== ====================
 Mode, check       Ports   Inputs               Outputs
 ================= ======= ==================== ====================
-func, slow setup  1,581   -3.5 to -0.8 ps      -2.0 to -0.6 ps
-func, fast hold   1,581   -0.5 to +1.7 ps      -3.8 to -0.8 ps
-shift, slow setup 1,615   -3.0 to +0.0 ps      -6.9 to -1.0 ps
-shift, fast hold  1,615   -1.7 to +0.6 ps      -2.8 to +0.1 ps
+func, slow setup  1,581   -2.8 to -0.7 ps      -1.7 to -0.7 ps
+func, fast hold   1,581   -0.5 to +1.4 ps      -1.0 to -0.8 ps
+shift, slow setup 1,615   -3.0 to +0.3 ps      -6.8 to -1.5 ps
+shift, fast hold  1,615   -1.6 to +1.1 ps      -1.7 to +0.1 ps
 ================= ======= ==================== ====================
 
-That is -6.9 to +1.7 ps in all, against a bound of 10 ps. The typical
+That is -6.8 to +1.4 ps in all, against a bound of 10 ps. The typical
 view is read back for its pins only, and is not compared.
 
 Second, it times the top on the partition's views, as the top's own
 sign-off does, and compares the top's slack at every partition pin with
 the flat slack through that pin. The largest amounts by which the top's
-own slack is the more optimistic are these (run release-06):
+own slack is the more optimistic are these (run release-08):
 
 ================= ======= ========================================
 Mode, check       Pins    Top more optimistic than flat, at most
 ================= ======= ========================================
-func, slow setup  3,088   +3.9 ps
-func, fast hold   3,088   +2.2 ps
-shift, slow setup 3,120   +7.7 ps, on a path with 2.5 ns of slack
-shift, fast hold  2,360   +5.1 ps
+func, slow setup  3,088   +5.1 ps
+func, fast hold   3,088   +2.1 ps
+shift, slow setup 3,120   +6.8 ps
+shift, fast hold  2,360   +2.5 ps
 ================= ======= ========================================
 
 The bound is 10 ps. The partition's views are written on the layout
@@ -670,10 +675,14 @@ more optimistic in functional setup and 43.8 ps in shift setup.
   exceptions carrying ``-through`` or ``-to``. The model writer of the
   layout flow warns that it leaves them out, which can only make a view
   tighter.
-* The hand-off SPEF is sign-off's own extraction, and the level reports
-  agree with sign-off's timing of every capture clock (run release-06).
-  The functional mode is timed in OpenROAD, the timer that sign-off uses,
-  from the final DEF, and agrees to 0.0 ps (bound 1 ps). The shift mode is
+* The hand-off SPEF is sign-off's own extraction. The level reports of
+  the functional mode are timed in OpenROAD, the timer that sign-off uses,
+  from the final DEF, and agree with sign-off's timing of every capture
+  clock to 0.0 ps (bound 1 ps) at the top (run release-08). At the
+  partition the comparison is undecided for ``rx_clk``: sign-off's setup
+  report lists its path delay group only down to 55.4 ps (slow) and
+  164.6 ps (fast), while the partition's worst ``rx_clk`` setup paths have
+  +138.3 and +265.3 ps, so a worse ``rx_clk`` path there could go unseen. The shift mode is
   timed in the router, whose timer reads 0 to 8.0 ps more pessimistic than
   sign-off (bound 10 ps).
 * The shift mode stays in the router because OpenROAD, with the kit's

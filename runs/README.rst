@@ -93,6 +93,12 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 `release-07`_  both       make        +38.2,    0.0        +6.1,     0, 41     0     19,005 and         3,156.2 and         55.5 routed
                           release     +38.3                +8.9                        44,126 placed      5,518.5             (partition)
                           PASS
+`top-13`_      both       sign-off    +50.1,    0.0        +1.8,     0, n/a    0     19,050 and         3,141.4 and         55.3 routed
+                          (IR drop    +35.0                +8.4                        42,936 placed      5,479.1             (partition)
+                          fail)
+`release-08`_  both       make        +50.1,    0.0        +1.8,     0, n/a    0     19,050 and         3,141.4 and         55.3 routed
+                          release     +43.9                +5.5                        43,262 placed      5,483.7             (partition)
+                          PASS
 ============== ========== =========== ========= ========== ========= ========= ===== ================== =================== ===============
 
 .. _port-01: port-01.rst
@@ -130,3 +136,5 @@ Run            Level      Stage       WNS (ps)  TNS (ps)   Hold (ps) Overflow  D
 .. _base-01: base-01.rst
 .. _eco-02: eco-02.rst
 .. _release-07: release-07.rst
+.. _top-13: top-13.rst
+.. _release-08: release-08.rst
