@@ -48,7 +48,9 @@ layout or the bench) the top's whole sign-off ran again with
    bench-1.3: PASS
    15 passed, 0 failed
 
-The last line is the bench in the team's simulator. The flat timing, clock
+The last line is the bench in the team's simulator. ``make
+reset-status-netlist`` was run apart on the synthesized partition and
+passed (0 nets, 10.3 s). The flat timing, clock
 and area checks ran in the first ``make signoff`` attempt of this run, on
 the same databases, and the second found them up to date. The lock check
 passed in the working checkout.
